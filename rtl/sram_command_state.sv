@@ -1,0 +1,61 @@
+// Command state macro behind its BIST collar
+module sram_command_state (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,
+
+  input  logic        bist_select,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_pattern,
+  input  logic        bist_check,
+  input  logic        bist_clear,
+  output logic        fail
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [31:0] macro_wdata;
+
+  bist_collar #(
+    .ADDR_WIDTH (8),
+    .DATA_WIDTH (32)
+  ) u_collar (
+    .clk          (clk),
+    .reset        (reset),
+    .ce           (ce),
+    .we           (we),
+    .addr         (addr),
+    .wdata        (wdata),
+    .bist_select  (bist_select),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_check   (bist_check),
+    .bist_clear   (bist_clear),
+    .ram_ce       (macro_ce),
+    .ram_we       (macro_we),
+    .ram_addr     (macro_addr),
+    .ram_wdata    (macro_wdata),
+    .ram_rdata    (rdata),
+    .fail         (fail)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
