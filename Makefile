@@ -1,0 +1,23 @@
+# invalidation_agent: RTL to placed layout, checks and sign-off
+SHELL := /bin/bash
+BUILD ?= build
+CONFIG := signoff/invalidation_agent.toml
+
+.PHONY: all bench lint model ci early check-floorplan signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module invalidation_agent $(RTL_FILES)
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+model:
+	bash model/murphi/run.sh
+
+clean:
+	rm -rf $(BUILD)/*
