@@ -10,8 +10,11 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS := model/sram/*.sv model/cells/asap7_cells.sv
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module invalidation_agent $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module invalidation_agent $(SIM_MODELS) $(RTL_FILES)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench

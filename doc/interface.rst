@@ -216,7 +216,10 @@ Throughput
 The agent sustains one descriptor every four cycles and one root-port
 completion every four cycles, both at once, over any mix of functions, as long
 as the ports are ready. One function alone also sustains one descriptor every
-four cycles while it has free ITags.
+four cycles while it has free ITags and its command has several pieces. Each
+new command at the head of a function's queue costs one load of its range from
+the payload memory, so a stream of one-page commands to a single function gives
+one descriptor every eight cycles.
 
 Timeouts
 ~~~~~~~~
@@ -298,7 +301,8 @@ Timeout beside a late completion
 
 Function disabled in mid-traffic
   From the write on, the function's completions are dropped and counted, no new
-  piece of it is sent, and new commands for it end with error. Its live commands
+  piece of it is picked, and new commands for it end with error. Pieces that
+  were picked before the write may still be sent. Its live commands
   are marked timed out within two ticks and complete as timed out.
 
 BIST start while busy
@@ -307,8 +311,9 @@ BIST start while busy
   it.
 
 Two commands with one tag
-  The second is rejected with an error while the first is live. Once the first
-  completion has been taken, the tag may be used again at once.
+  The second is rejected with an error while the first is live. A command with
+  that tag is taken again from the cycle after the IOMMU takes the first
+  command's completion, and rejected in the cycle of that transfer itself.
 
 Resets
 ------

@@ -4,7 +4,6 @@ package ia_pkg;
   localparam int FUNCTIONS = 64;
   localparam int TAGS = 256;
   localparam int ITAGS = 32;
-  localparam int BUCKETS = 1024;
 
   // command word from the IOMMU
   localparam int CMD_TAG_LSB = 0;
@@ -19,10 +18,6 @@ package ia_pkg;
   localparam int SNOOP_FUNCTION_LSB = 0;
   localparam int SNOOP_PASID_LSB = 6;
   localparam int SNOOP_PASID_VALID_BIT = 26;
-
-  // completion word to the IOMMU
-  localparam int ICPL_TAG_LSB = 0;
-  localparam int ICPL_STATUS_LSB = 8;
 
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_FILTERED = 2'd1;
@@ -52,13 +47,11 @@ package ia_pkg;
   localparam logic [9:0] REG_BIST_FAIL = 10'h004;
   localparam logic [9:0] REG_DIR_CLEAR = 10'h005;
   localparam logic [9:0] REG_DROP_COUNT = 10'h006;
-  localparam logic [9:0] REG_FUNCTION_BASE = 10'h040;
 
   localparam logic [31:0] AGENT_ID = 32'h4941_0100;
   localparam logic [23:0] TIMEOUT_RESET = 24'h00_4000;
 
   // macros in BIST order
-  localparam int MACROS = 14;
   localparam int MACRO_DIRECTORY = 0;
   localparam int MACRO_ITAG = 4;
   localparam int MACRO_CURSOR = 8;

@@ -40,6 +40,11 @@ module invalidation_agent #(
   // Scan chains are stitched after placement, so the ports stand here unused.
   assign scan_out = 16'h0000;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] scan_inputs_unused;
+  assign scan_inputs_unused = {scan_en, scan_in};
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // clocks and resets
   logic core_reset;
   logic core_hard_reset;
@@ -63,6 +68,7 @@ module invalidation_agent #(
     .hard_reset  (core_hard_reset)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_control u_cfg_reset (
     .clk         (cfg_clk_muxed),
     .rst_n       (cfg_rst_n),
@@ -71,6 +77,7 @@ module invalidation_agent #(
     .reset       (cfg_reset),
     .hard_reset  ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   logic [1:0] phase;
 
@@ -624,6 +631,7 @@ module invalidation_agent #(
     .reset                (core_reset),
     .phase                (phase),
     .bist_active          (bist_active),
+    .sweep_busy           (sweep_busy),
     .cpl_valid            (rp_cpl_valid),
     .cpl_ready            (rp_cpl_ready),
     .cpl_data             (rp_cpl_data),
@@ -659,7 +667,6 @@ module invalidation_agent #(
   // retirement and timeout
 
   logic retirement_idle;
-  logic [255:0] split_done;
   logic [255:0] tag_live;
 
   command_retirement u_command_retirement (
@@ -687,7 +694,6 @@ module invalidation_agent #(
     .cpl_data         (iommu_cpl_data),
     .tag_live         (tag_live),
     .tag_busy         (tag_busy),
-    .split_done       (split_done),
     .timed_out        (timed_out),
     .idle             (retirement_idle)
   );

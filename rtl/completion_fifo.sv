@@ -1,0 +1,129 @@
+// Retirement FIFO of the completion matcher. A freed row arrives as one group
+// (tags of all 32 entries and a mask of the entries to push) and an orphan
+// marker as a group of one. Two group registers hold them in order, and the
+// head group pushes its lowest masked entry into the 64-entry FIFO each cycle.
+module completion_fifo (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             row_valid,
+  input  logic [31:0]      row_mask,
+  input  logic [31:0][7:0] row_tags,
+  input  logic             marker_valid,
+  input  logic [7:0]       marker_tag,
+  output logic             group_done,
+  output logic             retire_valid,
+  input  logic             retire_ready,
+  output logic [7:0]       retire_tag,
+  output logic             retire_marker,
+  output logic [6:0]       count
+);
+
+  // group registers
+  logic [1:0]            group_valid;
+  logic [1:0][31:0]      group_mask;
+  logic [1:0][31:0][7:0] group_tags;
+  logic [1:0]            group_marker;
+  logic                  group_head;
+  logic                  group_tail;
+
+  logic        load;
+  logic [31:0] load_mask;
+  logic [7:0]  load_first_tag;
+
+  assign load = row_valid | marker_valid;
+  assign load_mask = marker_valid ? 32'h0000_0001 : row_mask;
+  assign load_first_tag = marker_valid ? marker_tag : row_tags[0];
+
+  // serializer
+  logic [31:0] head_mask;
+  logic [31:0] lowest;
+  logic [31:0] remaining;
+  logic [7:0]  push_tag;
+  logic        push;
+
+  assign head_mask = group_mask[group_head];
+  assign lowest = head_mask & (~head_mask + 32'd1);
+  assign remaining = head_mask & ~lowest;
+  assign push = group_valid[group_head];
+  assign group_done = push & (remaining == '0);
+
+  always_comb begin
+    push_tag = '0;
+    for (int index = 0; index < 32; index++) begin
+      if (lowest[index]) begin
+        push_tag = push_tag | group_tags[group_head][index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_valid <= '0;
+      group_head <= 1'b0;
+      group_tail <= 1'b0;
+    end else begin
+      if (load) begin
+        group_valid[group_tail] <= 1'b1;
+        group_tail <= ~group_tail;
+      end
+      if (group_done) begin
+        group_valid[group_head] <= 1'b0;
+        group_head <= ~group_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      group_mask[group_tail] <= load_mask;
+      group_marker[group_tail] <= marker_valid;
+      group_tags[group_tail][0] <= load_first_tag;
+      group_tags[group_tail][31:1] <= row_tags[31:1];
+    end
+    if (push) begin
+      group_mask[group_head] <= remaining;
+    end
+  end
+
+  // FIFO storage
+  logic [63:0][7:0] fifo_tag;
+  logic [63:0]      fifo_marker;
+  logic [5:0]       write_pointer;
+  logic [5:0]       read_pointer;
+  logic             pop;
+
+  assign retire_valid = (count != 7'd0);
+  assign retire_tag = fifo_tag[read_pointer];
+  assign retire_marker = fifo_marker[read_pointer];
+  assign pop = retire_valid & retire_ready;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_tag[write_pointer] <= push_tag;
+      fifo_marker[write_pointer] <= group_marker[group_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+      count <= count + 7'(push) - 7'(pop);
+    end
+  end
+
+  // assertions
+  assert property (@(posedge clk) disable iff (reset) push |-> (count != 7'd64));
+  assert property (@(posedge clk) disable iff (reset) load |-> !group_valid[group_tail]);
+  assert property (@(posedge clk) disable iff (reset) !(row_valid && marker_valid));
+  assert property (@(posedge clk) disable iff (reset) row_valid |-> (row_mask != '0));
+
+endmodule

@@ -1,0 +1,127 @@
+// Timeout scan over the command state macro.
+// Each take writes the command's function and the current tick to its tag's word. In phase 3 the
+// scan reads the word of one tag, so all 256 tags are visited once a tick (1024 cycles), and a live
+// command that is too old or whose function is disabled is offered to the allocator as a mark.
+// A take of the same tag right after the read cancels the mark, because the word read belongs to
+// the tag's previous command. Later takes need no check, since a taken tag was not live before.
+module timeout_scan
+  import ia_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic [1:0]   phase,
+  input  logic         bist_active,
+  input  logic [23:0]  timeout_ticks,
+  input  logic [63:0]  func_enable,
+  input  logic         take_valid,
+  input  logic [7:0]   take_tag,
+  input  logic [5:0]   take_function,
+  input  logic [255:0] tag_live,
+  input  logic [255:0] timed_out,
+  output logic         mark_valid,
+  input  logic         mark_ready,
+  output logic [7:0]   mark_tag,
+  output logic [5:0]   mark_function,
+  output logic         ram_ce,
+  output logic         ram_we,
+  output logic [7:0]   ram_addr,
+  output logic [31:0]  ram_wdata,
+  // bits 31:30 of the state word are spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  ram_rdata
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  // tick counter
+  logic [9:0]  cycle_count;
+  logic [23:0] now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle_count <= 10'd0;
+      now <= 24'd0;
+    end else begin
+      cycle_count <= cycle_count + 10'd1;
+      if (cycle_count == 10'h3ff) begin
+        now <= now + 24'd1;
+      end
+    end
+  end
+
+  // scan read in phase 3
+  // While a mark waits for the allocator the pointer stays, so the waiting tag is the next one read.
+  logic       candidate_valid;
+  logic [7:0] scan_pointer;
+  logic       scan_read;
+  logic       read_valid;
+  logic [7:0] read_tag;
+
+  assign scan_read = (phase == 2'd3) & ~bist_active & ~candidate_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_pointer <= 8'd0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= scan_read;
+      if (scan_read) begin
+        scan_pointer <= scan_pointer + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_read) begin
+      read_tag <= scan_pointer;
+    end
+  end
+
+  // age test in phase 0
+  logic [5:0]  read_function;
+  logic [23:0] read_stamp;
+  logic [23:0] age;
+  logic        expired;
+  logic        retaken;
+
+  assign read_function = ram_rdata[5:0];
+  assign read_stamp = ram_rdata[29:6];
+  assign age = now - read_stamp;
+  assign expired = (age > timeout_ticks) | ~func_enable[read_function];
+  assign retaken = take_valid & (take_tag == read_tag);
+
+  // mark
+  logic still_markable;
+  logic cancel;
+
+  assign still_markable = tag_live[mark_tag] & ~timed_out[mark_tag];
+  assign mark_valid = candidate_valid & still_markable & ~bist_active;
+  assign cancel = ~still_markable | (mark_valid & mark_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+    end else if (read_valid) begin
+      candidate_valid <= expired & ~retaken;
+    end else if (cancel) begin
+      candidate_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      mark_tag <= read_tag;
+      mark_function <= read_function;
+    end
+  end
+
+  // command state macro: written at take, read by the scan in phase 3
+  assign ram_ce = take_valid | scan_read;
+  assign ram_we = take_valid;
+  assign ram_addr = take_valid ? take_tag : scan_pointer;
+  assign ram_wdata = {2'd0, now, take_function};
+
+  // checks
+  state_write_not_in_phase_3 : assert property (@(posedge clk) disable iff (reset) take_valid |-> phase != 2'd3);
+  mark_of_live_command : assert property (@(posedge clk) disable iff (reset) mark_valid |-> tag_live[mark_tag] & ~timed_out[mark_tag]);
+
+endmodule
