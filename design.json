@@ -68,7 +68,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ranges",
+      "+test=filter",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=timeouts",
+      "+test=resets",
+      "+test=bist",
+      "+test=bist +fault_macro=g_itag_ram[2]",
+      "+test=stress +seed=3",
+      "+test=stress +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
