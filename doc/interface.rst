@@ -92,7 +92,8 @@ bits        field   meaning
 Descriptor word
 ~~~~~~~~~~~~~~~
 
-One descriptor is one Invalidate Request. The root port builds the TLP from it.
+One descriptor is one Invalidate Request. The root port builds the TLP from it. The
+PASID field is copied from the command also when pv is 0.
 
 =========== ======= ==================================================================
 bits        field   meaning
@@ -163,8 +164,9 @@ timed out   the timeout scan marked the command before it was done (see Timeouts
 =========== =================================================================================
 
 A tag is live from the cycle its command is taken until its completion is
-taken by the IOMMU. A command with a live tag is rejected with an error
-completion carrying that tag, and the live command goes on unchanged. Filtered
+taken by the IOMMU. A command that ends with error was not taken and makes no
+tag live. A command with a live tag is rejected with an error completion
+carrying that tag, and the live command goes on unchanged. Filtered
 and error completions of rejected commands can overtake done completions of
 earlier commands, so the IOMMU matches completions by tag only.
 
@@ -207,8 +209,8 @@ and counted. An ITag is free for a new piece at most six cycles after the
 completion that freed it was taken.
 
 A command is done when all its pieces have been sent and all their ITags are
-free. Its completion follows within a few tens of cycles when
-``iommu_cpl_ready`` is high.
+free. Its completion is offered within 20 cycles of the completion that freed
+its last ITag, when ``iommu_cpl_ready`` has been high.
 
 Throughput
 ~~~~~~~~~~
@@ -246,12 +248,12 @@ addr   name           type  reset       bits
 0x000  AGENT_ID       RO    0x49410100  identification
 0x001  STATUS         RO    0           0 idle, 1 directory sweep running, 2 BIST busy,
                                         3 BIST done, 4 BIST start refused
-0x002  TIMEOUT        RW    0x004000    23:0 timeout in ticks
+0x002  TIMEOUT        RW    0x004000    23:0 timeout in ticks, 31:24 read 0
 0x003  BIST_CONTROL   WO    0           0 start (write 1)
 0x004  BIST_FAIL      RO    0           13:0 fail bit per macro, in the order below
 0x005  DIR_CLEAR      WO    0           5:0 function whose presence bits are cleared
-0x006  DROP_COUNT     RC    0           15:0 completions dropped, 31:16 vector bits dropped;
-                                        both saturate, and any write clears both
+0x006  DROP_COUNT     RW    0           15:0 completions dropped, 31:16 vector bits dropped;
+                                        both saturate, reads leave them, any write clears both
 0x040  FUNCTION[f]    RW    0           15:0 requester ID, 16 enabled,
 +f                                      17 enable in progress (read only)
 ====== ============== ===== =========== =====================================================
@@ -279,7 +281,8 @@ Snoop and command on one PASID
   is taken, so a snoop offered no later than a command is always seen.
 
 Directory clear beside a snoop
-  DIR_CLEAR and snoops reach the directory in one order. A snoop that reaches it
+  DIR_CLEAR takes effect in the directory within 16 cycles after ``reg_ack``
+  rises. DIR_CLEAR and snoops reach the directory in one order. A snoop that reaches it
   before the clear is cleared, and one after it sets its bit again. Because the
   register port is asynchronous to ``clk``, which of the two a snoop near the
   write falls on is free.
