@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, against the requirements and
+the plan alone. Each finding below gives the case that failed, its severity,
+the fix now in the plan, and the test or run that covers it. Bench runs are
+named by their plusargs (``test=filter``), and the directed tests inside them
+carry the finding's id in a comment.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The reset sweep set every bucket bit but left a per-function summary
+       flag clear, and a snoop that finds its bit set never writes, so every
+       command of the function was filtered. With the flag set only at the
+       write-back, a command one cycle behind a snoop read it clear.
+     - serious
+     - No summary flag. A global command is never filtered, other commands
+       only on the bucket bit with the pending-word bypass.
+     - ``test=filter``: commands after the reset sweep with no snoop; snoop
+       then command one cycle apart and in the same cycle
+   * - R2
+     - A core reset cleared the busy map while devices still held ITags. A
+       new command got ITag 0 after the sweep and the old request's late
+       completion freed it, completing the new command before its request was
+       sent. BIST ended the same way.
+     - serious
+     - After a core reset or BIST every function is disabled. Its commands end
+       with error, its completions are dropped, and the enable clears its
+       busy row and ITag row.
+     - ``test=resets``: core reset in mid-traffic, a late completion and a new
+       command to the same function; ``test=bist``
+   * - R3
+     - A one-bit generation per tag wrapped. After two timeouts of tag 9, a late
+       completion of the first command's ITag carried the current generation
+       and completed the third command early.
+     - serious
+     - A timeout sends an orphan operation that clears the tag from the
+       function's busy entries. The timed-out completion and the tag release
+       wait for its marker to leave the retirement FIFO.
+     - ``test=timeouts``: the same tag timed out twice, then the first
+       request's completion
+   * - R4
+     - A function whose 32 ITags were held by a dead device was never picked,
+       so timed-out commands behind them never completed and could take every
+       tag.
+     - serious
+     - The arbiter also picks a function whose head command is timed out and
+       pops it without a piece.
+     - ``test=timeouts``: 40 commands to a function with no responding device
+       all complete as timed out
+   * - R5
+     - A snoop and a command for one PASID taken in the same cycle: with the
+       command's read first, it saw the bit clear and was filtered.
+     - serious
+     - A same-cycle snoop enters the directory first, and the command port is
+       not ready while a snoop waits.
+     - ``test=filter``: same-cycle pairs and a snoop flood with commands
+       offered beside it; the ready check in every run; the message model
+   * - R6
+     - The free-ITag test at the pick ignored pieces picked but not yet
+       allocated, so a piece could reach the allocator with every ITag busy.
+     - serious
+     - The pick reserves the lowest free ITag and sets its busy bit at once.
+     - ``test=ranges``: a long range behind a slow device beside a second
+       function; the ITag-reuse check in every run; the allocator's assertion
+       that a reservation takes a clear bit
+   * - R7
+     - At a command boundary the cursor bypass returned the finished command's
+       exhausted cursor, so the next command was split wrongly or completed
+       with its range never invalidated.
+     - serious
+     - The head load goes through the cursor write stage, and the function stays
+       out of arbitration from the pop until the load has reached it.
+     - ``test=ranges``: back-to-back one-page commands to one function with
+       different PASIDs and pages; the pipeline model
+   * - R8
+     - Split-done was set at the last pick but the count was raised at
+       allocation, so with the descriptor port stalled a command reached count
+       zero before its last request left.
+     - serious
+     - The count is raised at the pick, in the same update that sets
+       split-done.
+     - ``test=backpressure``: a two-piece command with ``rp_desc_ready`` low
+       after the first piece, whose completion returns
+   * - R9
+     - The FIFO room was checked at acceptance for one completion only, so two
+       completions freeing 32 ITags each could both pass and 25 frees were
+       lost.
+     - serious
+     - A 64-entry FIFO, and the room check counts every completion past the
+       check that has not pushed yet.
+     - ``test=errors``: back-to-back full vectors on two functions and on one;
+       the matcher's overflow assertion
+   * - R10
+     - The macros' M4 supply pins run parallel to the M8 straps, so a 6 um
+       cursor macro between straps got no via and its supply was open.
+     - serious
+     - M9 straps over every macro, at least two per supply, with stacked vias
+       to M4.
+     - the flow's grid check after the power grid and after placement; the
+       floorplan check in CI
+   * - R11
+     - A command every cycle wrote command state and payload every cycle and
+       starved the timeout scan and the head loads.
+     - moderate
+     - At most three commands in any four cycles; the fourth cycle of both
+       macros is the read slot.
+     - ``test=timeouts``: a filtered command stream beside a command that times
+       out; the intake's assertion that no take falls in phase 3
+   * - R12
+     - A 27 um lane channel held about 73% density before scan, clock and
+       repair cells, with 1,040 macro pins entering it.
+     - moderate
+     - A 34 um lane channel.
+     - placement runs, density and congestion of the channel (runs/)
+   * - R13
+     - The outline was sized from cells before scan replacement, so the placed
+       design came to about 54.7% against 52%.
+     - moderate
+     - Utilization counts cells after scan replacement.
+     - the floorplan check of utilization in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Valid bits in the ITag table survive a reset (or are random after
+       power-up). Function 3 held ITag 5 for tag 0x20 at a core reset; later
+       tag 0x20 belonged to a one-piece command of function 7, and a wrong
+       vector bit 5 from function 3's device freed the old entry and completed
+       function 7's command early.
+     - serious
+     - Enabling a function writes zeros to its whole ITag row through the row
+       pipeline, and the function reads as enabled only after that write.
+     - ``test=resets``: the stale entry of function 3 for tag 0x20 across a
+       core reset, then tag 0x20 on function 7
+   * - S2
+     - The reset synchronizer asserts asynchronously into the synchronous reset
+       logic of about 11,000 flops. An assertion just before an edge reached
+       some flops in time and others not, so the completion output could show
+       valid with a zero tag.
+     - serious
+     - Two plain flops follow each reset synchronizer, so the synchronous reset
+       is asserted on a clock edge too.
+     - by construction in ``reset_control``; ``test=resets`` checks that
+       every port is quiet from the fifth edge after ``rst_n`` falls
+   * - S3
+     - A command marked timed out, whose orphan operation still waited, was
+       completed as done by a late completion, its tag reused, and then the old
+       orphan operation removed the new command's entries and completed it as
+       timed out.
+     - serious
+     - A command marked timed out never completes through its count. Only its
+       marker sends its one completion.
+     - ``test=timeouts``: completions around the mark, then the tags used
+       again; retirement's assertion of one completion per command
+   * - S4
+     - With ``rp_desc_ready`` held low the allocator's queue was blocked, so
+       orphan operations and markers never passed and no command could time
+       out.
+     - serious
+     - A piece of a timed-out command is discarded at the queue's head and its
+       ITag freed without waiting for descriptor space, and orphan operations
+       never wait for it.
+     - ``test=timeouts``: timeouts while the descriptor port is held low
+   * - S5
+     - In scan capture one pulse clocks the register-port flops and the core.
+       Their crossings had only a maximum delay in ``func`` and ``mbist``, and
+       ``shift`` held ``scan_en`` at 1, so capture hold between the two groups
+       was never checked.
+     - moderate
+     - The ``shift`` constraints leave ``scan_en`` free and time those
+       crossings as ordinary ``clk`` paths without exceptions.
+     - the ``shift`` mode of the timing sign-off, at both corners

@@ -1,0 +1,389 @@
+Invalidation agent plan
+=======================
+
+The invalidation agent sits in each of the eight root complexes of the I/O die,
+between the IOMMU and the root port's TLP arbiter. The IOMMU sends it
+invalidation commands (function, PASID, page range, global bit) and a copy of
+every ATS Translation Request that it serves. The agent keeps a presence
+directory of the PASIDs that each function has asked to translate, answers a
+command at once when the function never asked for that PASID, and otherwise
+cuts the page range into naturally aligned power-of-two Invalidate Requests.
+Each request carries an ITag, and the command completes to the IOMMU once every
+Invalidation Completion for it is in.
+
+The block is ``invalidation_agent``, in ASAP7 at 900 MHz, with about 50,000
+standard cells and 14 SRAM macros, memory BIST and full scan. It is laid out
+flat as one level. What is seen at its ports and registers is specified in the
+interface specification; this document covers how the block is built.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ============ ============ ==========
+clock      port       func         mbist        shift
+========== ========== ============ ============ ==========
+``clk``    ``clk``    1.111 ns     1.111 ns     10 ns
+``cfg_clk`` ``cfg_clk`` 10 ns, async 10 ns, async not used
+========== ========== ============ ============ ==========
+
+``cfg_clk`` clocks only the register port's own side of the handshake. In
+``shift`` (``test_mode`` and ``scan_en`` at 1) the test clock mux clocks those
+flops from ``clk``, so every chain shifts on one clock and no lockup latch is
+needed. In ``mbist`` the BIST controller's active register is 1, the collars
+drive every macro pin and every functional port holds ready and valid low.
+
+Each domain has one active-low reset. It is asserted asynchronously into a
+two-flop reset synchronizer and released through it, and two plain flops follow
+the synchronizer. The synchronous reset that reaches the rest of the domain
+therefore both rises and falls on a clock edge: an asynchronous assertion that
+fell just before an edge could otherwise reach some of the 11,000 flops before
+their setup time and others after it, and let an output register capture a
+half-reset word (for example ``iommu_cpl_valid`` at 1 with a zero tag). In
+``test_mode`` the synchronizer is bypassed so that the tester drives the reset.
+
+A core reset alone returns every core unit to idle. Accepted commands get no
+completion, every function is disabled and the directory is rewritten to all
+ones (every PASID present) by a sweep of 256 cycles, because devices keep their
+cached translations across our reset. Every core port holds ready low from the
+synchronized reset until the sweep ends. The register port waits with its
+acknowledge until the core is out of reset.
+
+A register port reset alone returns the handshake to idle. The core finishes any
+access it had begun and no core state changes.
+
+The ITag table is not cleared by a reset. Its entries can hold valid bits from
+before the reset, or random ones after power-up, and a wrong vector bit from a
+device could then complete another function's command. Enabling a function
+therefore runs an init operation through the ITag row pipeline that writes zeros
+to the function's whole row and clears its busy row, and the function reads as
+enabled only once that write is done.
+
+Units
+-----
+
+=========================== ============================================ ======================== ========
+unit                        modules                                      memories                 cells
+=========================== ============================================ ======================== ========
+intake and directory        ``command_intake``, ``presence_directory``   directory, 4 x 256x64    4,000
+range splitter              ``range_splitter``, ``function_queues``      cursors 4 x 64x28,       9,000
+                                                                         payload 1 x 256x128
+ITag allocation and         ``itag_allocator``, ``message_builder``                               8,000
+message build
+completion matcher          ``completion_matcher``, ``matcher_lane``     ITag table 4 x 64x256    14,000
+retirement and timeout      ``command_retirement``, ``timeout_scan``     command state 1 x 256x32 6,000
+register port and BIST      ``register_port``, ``register_file``,        all 14 through collars   9,000
+                            ``bist_controller``, ``bist_collar``
+=========================== ============================================ ======================== ========
+
+The cell column is the plan's budget. The counts from synthesis are in the
+section on size below.
+
+SRAMs, clock gates, the test clock mux and the synchronizers sit behind
+wrappers (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_cell``,
+``reset_sync``), so that the units hold no kit cell and the test logic can be
+changed in one place.
+
+Memories
+--------
+
+Every macro is single-port, with one read or one write a cycle and no write
+mask, so every partial update is a read followed by a write. The macros have a
+typical timing view only, so their figures are estimates, and sign-off derates
+them by 10%.
+
+============= ===================== === ============ ==================================== ==========================================
+memory        macro                 n   size (um)    addressed by                          holds
+============= ===================== === ============ ==================================== ==========================================
+directory     ``fakeram_256x64``    4   16.72 x 42.0 bank bucket[9:8], word {func,         presence bits, 64 buckets a word
+                                                     bucket[7:6]}
+ITag table    ``fakeram7_64x256``   4   33.25 x 46.8 function                             ITags 8m to 8m+7 in macro m, 32 bits each
+range cursors ``fakeram7_64x28``    4   14.63 x 6.0  function                             next page, pages left, PASID, pv, global
+command state ``fakeram7_256x32``   1   8.36 x 42.0  tag                                  function and timestamp
+payload       ``fakeram_256x128``   1   16.72 x 84.0 tag                                  the command as received
+============= ===================== === ============ ==================================== ==========================================
+
+State that changes every few cycles is in flops because the macros have one
+port: the queue links (256 x 8), queue heads and tails, the busy map (64 x 32),
+the function enables, the outstanding count of each tag (256 x 6) and the live,
+split-done and timed-out bits.
+
+The command state and payload macros share a four-cycle frame. Commands are
+written in three of its cycles, and the fourth is the only read slot: the
+timeout scan reads command state in it and the splitter's head load reads the
+payload in it. This is why the command port takes at most three commands in any
+four cycles.
+
+Floorplan
+---------
+
+The outline is a rectangle whose width is 1.6 times its height, at 52%
+utilization when the floorplan is made. Utilization counts the standard cells
+after scan replacement and the macros, over the core area. The plan's estimate
+was about 7,560 um\ :sup:`2` of cells (6,600 before scan and about 960 for the
+scan flops) and 11,140 um\ :sup:`2` of macros, which gives a core near
+35,960 um\ :sup:`2`, about 240 x 150 um. The outline is derived again from the
+synthesized netlist in the section on size, and fixed at RTL freeze.
+
+Commands flow west to east and completions east to west, so the units are laid
+out in that order. ASAP7's fakeram macros have all their pins on one vertical
+edge (M4), and each macro is turned so that this edge faces its logic.
+
+- West: the IOMMU pins, intake and directory. The four directory macros stand in
+  two columns of two in the south-west, their pin edges facing a logic channel
+  of about 20 um.
+- Centre: splitter, function queues, retirement and the counters. The payload
+  and command state macros stand in one column with their pins facing east, and
+  the four cursor macros are stacked beside them. The register file and BIST
+  controller sit under the north edge near the register pins.
+- East: the four ITag macros stand in two columns, one pair in the north-east
+  corner and one in the south-east corner, their pin edges facing a lane channel
+  of about 34 um. At 32 lanes the channel holds the lanes, the row register and
+  two collars on each side at about 60% density (a 27 um channel would have been
+  near 73% before scan, clock and repair cells, with 1,040 macro pins entering
+  it). The band between the pairs, about 52 um, takes the root-port pins, the
+  requester ID lookup, the allocator and the message builder.
+- The monitor keep-out is 12 x 12 um, centred at 60% of the width and 40% of the
+  height, with a 3 um halo (18 x 18 um in all). It gets a hard placement
+  blockage, no rows and routing blockages on M1 to M4. It falls at the west end
+  of the east band, where the ITag macros would otherwise stand.
+
+Pins: IOMMU on the west edge, root port on the east edge between the ITag pairs,
+and the register port, clocks, resets, test and scan on the north edge. Signals
+use M1 to M7.
+
+The power grid has the kit's M1 and M2 rails, vertical M9 straps over them with
+stacked vias down to the rails, and horizontal M8 straps. The macros' M4 supply
+pins run parallel to M8, so a macro between two M8 straps would get no via (a
+6 um tall cursor macro always would). Every macro therefore gets M9 straps
+across it, at least two for each supply, with stacked vias down to its M4 pins;
+the 8.36 um wide command state macro needs a pitch of about 4 um over it. The
+block's supply pins are the M9 straps. The strap pitch is set by static IR drop
+within 3% per rail, with the macro powers of the requirements (1.2 mW for each
+256x64 and 64x256, 0.3 mW for each 64x28, 0.6 mW for the 256x32 and 2.0 mW for
+the 256x128) and the sustained workload's activity.
+
+Clocks
+------
+
+The clock enters at the north edge. The SRAM clock pins are taken off the
+macro tree and balanced with the register tree, because a separate macro tree
+clocked the SRAMs well ahead of their flops and cost many hold buffers on the
+macro inputs. Clock gates sit on the busy map rows, the queue links and the
+outstanding counts, and take ``scan_en`` on their test enable.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) the period is 1,111 ps, less 27 ps of
+setup uncertainty and a 5% derate on cells and wires, early and late. A macro
+read costs 218 ps plus 10% (240 ps) and a macro setup 55 ps, which leaves about
+750 ps for the lane logic from the ITag macros to the row register, and for the
+address, data and BIST mux into a macro.
+
+Port inputs have 60% of the period (667 ps) on the IOMMU ports and 50%
+(555 ps) on the root-port ports, so every port is registered at once and no
+port input feeds a macro or a wide compare in its first cycle. The one
+combinational path from an input to an output is ``iommu_snoop_valid`` to
+``iommu_cmd_ready``, which the interface requires; it has 20% of the period and
+holds one gate. The register port has 50% of ``cfg_clk`` outside. Its crossings
+are a four-phase handshake with two-flop synchronizers on the request and
+acknowledge levels, and the data that they qualify is held stable, so those
+paths are bounded by a maximum delay of one ``clk`` period rather than timed as
+synchronous paths.
+
+Test
+----
+
+Scan: every flop but those of the synchronizers is replaced by a scan flop after
+the floorplan and stitched by location after global placement into 16 chains,
+whose lengths differ by at most 10%. ``scan_in`` and ``scan_out`` are on the
+north edge. ASAP7's scan flop has only an inverted output, so the chains invert,
+and the scan description says where. Clock gates take ``scan_en`` on their test
+enable. In ``shift`` the crossings between the register-port flops and the core
+are ordinary ``clk`` paths, because both run on ``clk`` through the test clock
+mux; they are timed without exceptions there, so that capture hold between the
+two groups is checked and repaired.
+
+MBIST: a register write starts the controller, which runs March C- (10
+operations a word) over four groups in turn, with at most four macros active at
+once for the grid's sake: directory (4 x 256 words), ITag table (4 x 64),
+cursors (4 x 64), command state and payload (2 x 256). That is 6,400 operation
+cycles plus a few pipeline cycles for each element, well under 30,000. Each
+collar registers the controller's address, data and controls next to its macro,
+muxes them onto every address, data and enable pin, and compares the read data
+one cycle later into a sticky fail bit. The muxes add no register to a
+functional path. BIST may start only when the block is idle. It takes the macros
+and the ports, and when it ends the block is reinitialized as after a core
+reset, with the registers kept and every function disabled.
+
+Pipelines
+---------
+
+Cycle counts below start at the cycle N in which a transfer happens at a port
+(valid and ready high at the end of N).
+
+Commands and snoops
+~~~~~~~~~~~~~~~~~~~
+
+============ ====================================================== ==========================================
+cycle        command                                                snoop
+============ ====================================================== ==========================================
+N            port transfer, never in phase 1                        port transfer, any phase
+N+1          port register, rejection checks, lookup queued         port register, bucket, lookup queued ahead
+                                                                    of a command of the same cycle
+N+2          take: payload and command state written, tag live;     directory read
+             directory read
+N+3          bit test against the macro data or the pending write   bit test; write register loaded if clear
+N+4          verdict offered; enqueue into the function's queue     write-back of the word
+============ ====================================================== ==========================================
+
+The command ready register is cleared at the end of every phase 0 cycle, so no
+command is transferred in phase 1 and no take falls in phase 3. Rejections
+(busy tag, disabled function, zero count, range past the last page) are found
+in N+1 from the port register. The take still in flight is the only command not
+yet seen in the busy-tag vector, so the intake compares against it as well.
+A rejected command passes through the lookup queue without a macro access, to
+keep its error verdict in order.
+
+The only directory write that is not yet in the macro when a later lookup reads
+is the one waiting in the write register during that lookup's bit test, so a
+one-deep bypass on bank and word is complete. A lookup that would read the bank
+being written in that cycle waits one cycle. For a snoop and a command on one
+PASID in the same port cycle, the snoop reads in N+2 and the command in N+3, and
+the command's bit test takes the snoop's pending word in N+4.
+
+A DIR_CLEAR stops new lookups, waits for the compare and write stages to empty,
+and writes zeros to the function's four words in all four banks. After a core
+reset the sweep writes all ones to every word of the four banks in 256 cycles.
+
+Splitting
+~~~~~~~~~
+
+Picks are made in phase 0 only, at most one a frame.
+
+===== ===== ============================================================ ==============================
+cycle phase pick pipeline                                                cursor macros
+===== ===== ============================================================ ==============================
+A     0     eligibility, round robin, pick registered                    write-back of the last pick
+A+1   1     pick pulse: count raised, split-done set on the last piece,  read at the picked function
+            queue popped on the last piece
+A+2   2     reserved ITag from the allocator, cursor data captured       head-load write
+A+3   3     piece cut, record pushed, new cursor registered              free
+A+4   0     record offered; next arbitration                             write-back
+===== ===== ============================================================ ==============================
+
+A function is eligible when its queue is not empty and either it is enabled,
+has a free ITag and a loaded cursor, or its head command is marked timed out.
+Each piece is the largest 2\ :sup:`k` pages with the next page aligned to
+2\ :sup:`k` and 2\ :sup:`k` no more than the pages left. Whether the next piece
+is the last one is kept in a flag per function (the pages left are a power of
+two and the next page is aligned to them), set by the head load and by every
+write-back. When the arbiter in A+4 picks the same function again it takes the
+flag from the write stage, and since the write-back in A+4 precedes the next
+cursor read in A+5, the cursor itself needs no bypass.
+
+When a command reaches the head of its queue, a load is selected in phase 2,
+reads the payload in the phase 3 slot, and writes the cursor in the next
+phase 2, which is when the function becomes eligible again. A pop in A+1 is
+therefore followed by the next command's first pick at A+8 at the earliest,
+which is why a stream of one-page commands to one function gives one descriptor
+every eight cycles. The cursor word is spread over the four macros, with the
+next page in bits 51:0, the pages left in 83:52, the PASID in 103:84, PASID
+valid in bit 104 and global in bit 105.
+
+A head command marked timed out is found by a checker that visits one function
+a cycle, and is popped with no piece and no cursor read.
+
+ITag allocation
+~~~~~~~~~~~~~~~
+
+A pick of a piece in cycle t reserves, in t+1, the lowest clear bit of its
+function's busy row and sets it. ``itag_available`` is held low for the function
+in the pick and reservation cycles, so two picks never count on one free ITag.
+
+At the head of the allocator's record queue:
+
+- a piece whose command is timed out (or is being marked in this cycle) is
+  discarded and its ITag cleared, without waiting for descriptor space;
+- a piece of a live command becomes an allocate operation once the message
+  builder has room, and is handed to the builder in the cycle its entry is
+  written;
+- the last record of a timed-out command queues an orphan operation, and the
+  last record of any other command sets its allocation-done flag.
+
+A mark from the timeout scan queues an orphan operation only if the command's
+allocation-done flag is set. A mark in the very cycle the last record leaves the
+head is left to the head, so each timed-out command gets exactly one orphan
+operation.
+
+ITag row pipeline
+~~~~~~~~~~~~~~~~~
+
+Each ITag entry is 32 bits: valid (bit 0), orphan (bit 1), command tag (9:2) and
+the completions counted so far (13:10). ITag i of function f is in macro i/8 at
+address f. The row frame follows the phase:
+
+===== ======================================= =================================================
+phase macros (all four)                       lanes
+===== ======================================= =================================================
+0     read A: the completion's row
+1     read B: allocate, orphan or init        compute A; row registered at the end
+2     write A                                 compute B from the macro, or from row A when both
+                                              operations are on one function (bypass)
+3     write B
+===== ======================================= =================================================
+
+Frame k+1 reads in phase 0 after frame k's last write in phase 3, so only the
+second operation of a frame needs the bypass.
+
+============ ======================================================================
+cycle        completion path (transfer in cycle C)
+============ ======================================================================
+C+1          port register; 64 compares of the requester ID with the enabled functions
+C+2          match vector registered, lowest set slot encoded
+C+3          slot register; read A (a completion that matched nothing is dropped here)
+C+4          lanes; new row and free flags registered
+C+5          release: busy bits cleared at the end of C+5; row written
+C+6 onwards  one freed tag a cycle into the retirement FIFO
+============ ======================================================================
+
+An ITag is therefore free for a new piece five cycles after its completion was
+taken. A lane counts a completion for its ITag when the vector bit is set and
+the entry is valid, and frees the ITag when count + 1 reaches the completion
+count (0 meaning 8). A freed entry keeps its tag, so that the push into the
+FIFO can take it from the row register. An orphan operation sets the orphan bit
+of every valid entry with its tag, so that later frees of those ITags do not
+reach retirement, and then pushes a marker for the tag. Init writes zeros to the
+whole row.
+
+The retirement FIFO holds 64 entries. A freed row arrives as one group of up to
+32 tags in one of two group registers and is pushed one entry a cycle, so
+retirement sees one completion's frees in ITag order and a marker behind every
+earlier free. The room rule is checked in the cycle before ``rp_cpl_ready`` is
+raised: the FIFO's entries plus 32 for every completion past the check that has
+not pushed yet, plus 32 for the new one, must fit in 64. Nothing can stall
+after acceptance, so the five-cycle bound holds unconditionally.
+
+Retirement and timeout
+~~~~~~~~~~~~~~~~~~~~~~
+
+Retirement keeps, for each tag, the live, split-done and timed-out bits and a
+6-bit outstanding count. The count table has one read port: in a pick cycle it
+serves the pick, and otherwise it takes one entry from the retirement FIFO, so
+the FIFO drains three entries a frame. A free that brings the count to zero on
+a split, live command that is not timed out queues a done completion. A marker
+queues the timed-out completion. A filtered or error verdict queues its
+completion directly, and an error changes no tag state because the command was
+never taken.
+
+The timeout scan writes function and timestamp into the command state at the
+take. A tick is 1,024 cycles and the timestamp has 24 bits. In every phase 3
+the scan reads the word of its pointer, and in the next cycle it marks the tag
+when it is live, not yet marked, and either older than TIMEOUT ticks or of a
+disabled function. A take of the same tag in between cancels the mark. Every
+tag is visited once a tick, so a command is marked after more than TIMEOUT and
+at most TIMEOUT + 2 ticks.
