@@ -1,0 +1,50 @@
+# Sign-off of the invalidation agent, one flat level.
+include = "signoff/invalidation_agent.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/invalidation_agent.v"
+def = "build/final/invalidation_agent.def"
+gds = "build/final/invalidation_agent.gds"
+
+# SRAM macros: the kit's views with our own behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/sram/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
