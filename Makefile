@@ -3,9 +3,9 @@ SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/invalidation_agent.toml
 
-.PHONY: all bench lint model ci early check-floorplan signoff clean
+.PHONY: all bench lint model ci ci-bench signoff clean
 
-all: place
+all: flow-place
 
 include tools/tools.mk
 include flow/flow.mk
@@ -24,3 +24,10 @@ model:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Continuous integration: the bench on RTL with its mutants, then the flow
+# through global placement (flow/flow.mk)
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_bench
+
+ci: ci-bench ci-flow

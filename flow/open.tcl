@@ -6,6 +6,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach master $macro_masters { read_lef $lef_dir/$master.lef }
 foreach lib $slow_libs { read_liberty $lib }
+set_dont_use $dont_use_cells
 
 proc write_stage {name} {
   global build_dir

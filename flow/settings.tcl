@@ -26,6 +26,11 @@ foreach vt {LVT RVT SLVT} {
 foreach master $macro_masters { lappend slow_libs $lib_dir/$master.lib }
 set func_sdc constraints/func.sdc
 
+# Cells that placement repair must not use, as in synthesis
+# The sub-unit drives crowd the pins, and the flops other than DFFHQNx1 to x3 and their scan twins
+# SDFHx1 to x3 have no place in the scan plan.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICGx*DC_*}
+
 # Floorplan
 set utilization 0.52
 set width_over_height 1.6
@@ -76,3 +81,14 @@ set scan_chains 16
 # Placement
 set place_density 0.60
 set place_seed 1
+
+# Repair after global placement
+# No fanout limit is set, as the library's slew and load limits are the electrical ones. The repair builds
+# the scan_en tree for these limits too, and its widest net (46 loads in the first runs) is then only held
+# under 64, which no single port net could meet.
+set slew_margin 10
+set cap_margin 10
+set scan_enable_max_fanout 64
+
+# Reports
+set worst_path_count 40

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+ROW_HEIGHT = 0.27
+
 
 def read_settings(path):
     settings = {}
@@ -30,26 +32,32 @@ def read_lef_sizes(folder):
     return sizes
 
 
-def read_def(path):
-    design = {'components': [], 'pins': [], 'blockages': [], 'rows': []}
-    section = None
-    text = open(path).read()
+def section(text, name):
+    start = text.find('\n' + name + ' ')
+    if start < 0:
+        return ''
+    return text[start:text.index('\nEND ' + name, start)]
+
+
+def read_def(text, with_nets=False):
+    design = {'components': [], 'pins': [], 'blockages': [], 'rows': [], 'nets': {}}
     units = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    die = [int(v) / units for v in re.search(
+    design['die'] = [int(v) / units for v in re.search(
         r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text).groups()]
-    design['die'] = die
     for match in re.finditer(r'^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)', text, re.M):
         x, y, count, _, step, _ = (int(v) for v in match.groups())
         design['rows'].append((x / units, y / units, (x + count * step) / units))
-    body = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
-    for match in re.finditer(r'- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (PLACED|FIXED|FIRM|COVER) '
-                             r'\( (-?\d+) (-?\d+) \) (\S+)', body):
+    body = section(text, 'COMPONENTS')
+    design['unplaced'] = []
+    for match in re.finditer(r'^    - (\S+) (\S+)(?: \+ SOURCE \S+)?(?: \+ (?:(PLACED|FIXED|FIRM|COVER) '
+                             r'\( (-?\d+) (-?\d+) \) (\S+)|UNPLACED))?', body, re.M):
         name, master, status, x, y, orient = match.groups()
-        design['components'].append((name.replace('\\', ''), master, status, int(x) / units,
-                                     int(y) / units, orient))
-    design['unplaced'] = len(re.findall(r'\+ UNPLACED', body))
-    body = text[text.index('\nPINS'):text.index('END PINS')]
-    for entry in body.split('\n    - ')[1:]:
+        if status:
+            design['components'].append((name.replace('\\', ''), master, status, int(x) / units,
+                                         int(y) / units, orient))
+        else:
+            design['unplaced'].append((name.replace('\\', ''), master))
+    for entry in section(text, 'PINS').split('\n    - ')[1:]:
         name = entry.split()[0]
         if '+ SPECIAL' in entry:
             continue
@@ -58,13 +66,17 @@ def read_def(path):
         design['pins'].append((name.replace('\\', ''), layer.group(1) if layer else None,
                                int(place.group(1)) / units if place else None,
                                int(place.group(2)) / units if place else None))
-    if '\nBLOCKAGES' in text:
-        body = text[text.index('\nBLOCKAGES'):text.index('END BLOCKAGES')]
-        for match in re.finditer(r'- (LAYER (\S+)|PLACEMENT)[^(]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', body):
-            kind = match.group(2) or 'PLACEMENT'
-            box = [int(v) / units for v in match.groups()[2:]]
-            design['blockages'].append((kind, box))
-    design['strap_layers'] = set(re.findall(r'(?:ROUTED|NEW) (M\d+|Pad) [1-9]\d* \+ SHAPE (?:STRIPE|FOLLOWPIN)', text))
+    for match in re.finditer(r'- (LAYER (\S+)|PLACEMENT)[^(]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)',
+                             section(text, 'BLOCKAGES')):
+        kind = match.group(2) or 'PLACEMENT'
+        design['blockages'].append((kind, [int(v) / units for v in match.groups()[2:]]))
+    design['strap_layers'] = set(re.findall(r'(?:ROUTED|NEW) (M\d+|Pad) [1-9]\d* \+ SHAPE (?:STRIPE|FOLLOWPIN)',
+                                            section(text, 'SPECIALNETS')))
+    if with_nets:
+        for entry in section(text, 'NETS').split('\n    - ')[1:]:
+            name = entry.split()[0].replace('\\', '')
+            design['nets'][name] = [(inst.replace('\\', ''), pin) for inst, pin in
+                                    re.findall(r'\( (\S+) (\S+) \)', entry.split(' + ')[0])]
     return design
 
 
@@ -77,23 +89,84 @@ def covers(outer, inner, slack=0.002):
             outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('def_file')
-    parser.add_argument('--settings', default='flow/settings.tcl')
-    parser.add_argument('--lef-dir', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'),
-                                                         'platforms/asap7/lef'))
-    parser.add_argument('--tolerance', type=float, default=0.01,
-                        help='allowed distance of utilization and aspect ratio from their targets')
-    args = parser.parse_args()
+def is_macro(master, sizes):
+    return master.startswith('fakeram') and master in sizes
 
-    settings = read_settings(args.settings)
-    sizes = read_lef_sizes(args.lef_dir)
-    design = read_def(args.def_file)
+
+def is_register(master):
+    return re.match(r'(DFF|SDF|DHL|DLL)', master) is not None
+
+
+def scan_twin(name, master):
+    """Master that scan replacement gives a flop, as the floorplan counts it."""
+    match = re.fullmatch(r'DFFHQNx(\d)_ASAP7_75t_(\w+)', master)
+    if match and '/' not in name:
+        return f'SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}'
+    return master
+
+
+def core_of(design, settings):
+    die = design['die']
+    margin = float(settings['core_margin'])
+    return (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+
+
+def utilization_of(design, settings, sizes, twins):
+    """Share of the core that macros and standard cells cover, taps aside."""
+    core = core_of(design, settings)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for name, master, *_ in design['components'] + design['unplaced']:
+        if master == settings['tap_master']:
+            continue
+        if twins:
+            master = scan_twin(name, master)
+        width, height = sizes.get(master, (0, 0))
+        area += width * height
+    return area / core_area, core_area
+
+
+def trace_chains(design):
+    """Scan chains from scan_in ports through SI pins, buffers and inverters between flops."""
+    masters = {c[0]: c[1] for c in design['components']}
+    loads = {}
+    drivers = {}
+    for net, pins in design['nets'].items():
+        for inst, pin in pins:
+            loads.setdefault(net, []).append((inst, pin))
+            if inst != 'PIN' and pin in ('QN', 'Q', 'Y'):
+                drivers[(inst, pin)] = net
+            elif inst == 'PIN':
+                drivers.setdefault(('PIN', pin), net)
+    chains = {}
+    for port in sorted(p for p in (n for n, *_ in design['pins']) if re.fullmatch(r'scan_in\[\d+\]', p)):
+        length = 0
+        net = drivers.get(('PIN', port))
+        seen = set()
+        end = None
+        while net and net not in seen:
+            seen.add(net)
+            following = None
+            for inst, pin in loads.get(net, []):
+                master = masters.get(inst, '')
+                if inst == 'PIN' and pin.startswith('scan_out'):
+                    end = pin
+                elif pin == 'SI' and master.startswith('SDF'):
+                    length += 1
+                    following = drivers.get((inst, 'QN')) or drivers.get((inst, 'Q'))
+                elif re.match(r'(BUF|INV|HB)', master) and pin == 'A' and following is None:
+                    following = drivers.get((inst, 'Y'))
+            net = following
+        chains[port] = (length, end)
+    return chains
+
+
+def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth, report):
     faults = []
 
     def check(condition, text):
-        print(('ok    ' if condition else 'FAIL  ') + text)
+        if report:
+            print(('ok    ' if condition else 'FAIL  ') + text)
         if not condition:
             faults.append(text)
 
@@ -101,26 +174,25 @@ def main():
     die = design['die']
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = float(settings['width_over_height'])
-    check(abs(width / height - ratio) <= args.tolerance * ratio,
+    check(abs(width / height - ratio) <= 0.01 * ratio,
           f'outline {width:.2f} x {height:.2f} um, width over height {width / height:.3f} (target {ratio})')
+    check(floorplan['die'] == die, 'the floorplan and the layout have one outline')
 
-    # Utilization of the core by cells and macros
-    margin = float(settings['core_margin'])
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    tap = settings['tap_master']
-    macros = [c for c in design['components'] if c[1] in sizes and c[1].startswith('fakeram')]
-    cells = [c for c in design['components'] if not c[1].startswith('fakeram') and c[1] != tap]
-    missing = sorted({c[1] for c in design['components'] if c[1] not in sizes})
+    # Utilization
+    # At the floorplan the flops are counted at the size of their scan twins, as the floorplan sized the
+    # core for them. Placement repair adds and resizes cells, so the layout may only grow by a bound.
+    missing = sorted({c[1] for c in design['components'] + floorplan['components'] + floorplan['unplaced']
+                      if c[1] not in sizes})
     check(not missing, 'every master has a LEF size' + (f' (missing {missing[:5]})' if missing else ''))
-    macro_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in macros)
-    cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in cells if c[1] in sizes)
     target = float(settings['utilization'])
-    utilization = (cell_area + macro_area) / core_area
-    check(abs(utilization - target) <= args.tolerance,
-          f'utilization {100 * utilization:.1f}% of a {core_area:.0f} um2 core (target {100 * target:.0f}%), '
-          f'cells {cell_area:.0f} um2, macros {macro_area:.0f} um2')
-    check(design['unplaced'] == 0, f'{design["unplaced"]} components unplaced')
+    at_floorplan, core_area = utilization_of(floorplan, settings, sizes, twins=True)
+    check(abs(at_floorplan - target) <= tolerance,
+          f'utilization at the floorplan {100 * at_floorplan:.2f}% of a {core_area:.0f} um2 core '
+          f'(target {100 * target:.0f}% within {100 * tolerance:.1f} points)')
+    placed, _ = utilization_of(design, settings, sizes, twins=False)
+    check(at_floorplan - tolerance <= placed <= at_floorplan + growth,
+          f'utilization of the layout {100 * placed:.2f}% (at most {100 * growth:.1f} points over the floorplan)')
+    check(not design['unplaced'], f'{len(design["unplaced"])} components unplaced')
 
     # Monitor keep-out
     half = float(settings['monitor_size']) / 2 + float(settings['monitor_halo'])
@@ -134,8 +206,7 @@ def main():
     for layer in ('M1', 'M2', 'M3', 'M4'):
         check(any(kind == layer and covers(box, monitor) for kind, box in design['blockages']),
               f'routing blockage on {layer} over the monitor keep-out')
-    row_height = 0.27
-    rows_inside = [r for r in design['rows'] if overlaps((r[0], r[1], r[2], r[1] + row_height), monitor)]
+    rows_inside = [r for r in design['rows'] if overlaps((r[0], r[1], r[2], r[1] + ROW_HEIGHT), monitor)]
     check(not rows_inside, f'{len(rows_inside)} rows in the monitor keep-out')
     inside = []
     for name, master, _, x, y, orient in design['components']:
@@ -146,45 +217,51 @@ def main():
             inside.append(name)
     check(not inside, f'{len(inside)} components in the monitor keep-out' + (f' ({inside[:3]})' if inside else ''))
 
-    # Macros: inside the core, apart, and pin edge towards their logic
+    # Macros: inside the core, fixed, apart, and pin edge towards their logic
     # A fakeram has its pins on its left edge, so N faces them west and FN east.
+    core = core_of(design, settings)
+    macros = [c for c in design['components'] if is_macro(c[1], sizes)]
+    check(len(macros) == 14, f'{len(macros)} macros (14 planned)')
     boxes = []
     for name, master, status, x, y, orient in macros:
         w, h = sizes[master]
         box = (x, y, x + w, y + h)
         boxes.append((name, master, box, orient))
-        check(covers(core, box) and status in ('FIXED', 'FIRM'),
-              f'{name} {status} inside the core')
+        check(covers(core, box) and status in ('FIXED', 'FIRM'), f'{name} {status} inside the core')
         check(orient in ('N', 'FN'), f'{name} orientation {orient} keeps its pins on a vertical edge')
     clashes = [(name, other) for i, (name, _, box, _) in enumerate(boxes)
                for other, _, other_box, _ in boxes[i + 1:] if overlaps(box, other_box)]
     check(not clashes, f'{len(boxes)} macros apart' + (f' ({clashes[:2]})' if clashes else ''))
 
-    def facing(name):
-        return {'N': 'west', 'FN': 'east'}.get(next(o for n, _, _, o in boxes if n == name))
-
-    def centre_x_of(group):
-        return [((b[0] + b[2]) / 2, n) for n, m, b, _ in boxes if m == group]
+    def facing(orient):
+        return {'N': 'west', 'FN': 'east'}.get(orient, 'neither way')
 
     for group in ('fakeram_256x64', 'fakeram7_64x256'):
-        columns = centre_x_of(group)
-        middle = (min(x for x, _ in columns) + max(x for x, _ in columns)) / 2
-        for x, name in columns:
+        columns = [((b[0] + b[2]) / 2, n, o) for n, m, b, o in boxes if m == group]
+        if not columns:
+            check(False, f'no {group} macros')
+            continue
+        middle = (min(x for x, *_ in columns) + max(x for x, *_ in columns)) / 2
+        for x, name, orient in columns:
             wanted = 'east' if x < middle else 'west'
-            check(facing(name) == wanted, f'{name} pins face {facing(name)}, towards the channel ({wanted})')
+            check(facing(orient) == wanted, f'{name} pins face {facing(orient)}, towards the channel ({wanted})')
     for group, wanted in (('fakeram_256x128', 'east'), ('fakeram7_256x32', 'east'), ('fakeram7_64x28', 'west')):
-        for _, name in centre_x_of(group):
-            check(facing(name) == wanted, f'{name} pins face {facing(name)} ({wanted} wanted)')
+        for name, master, _, orient in boxes:
+            if master == group:
+                check(facing(orient) == wanted, f'{name} pins face {facing(orient)} ({wanted} wanted)')
     directory = [b for _, m, b, _ in boxes if m == 'fakeram_256x64']
-    check(max(b[2] for b in directory) < die[0] + width / 2 and min(b[1] for b in directory) < die[1] + height / 2,
-          'directory macros in the south-west')
     itag = [b for _, m, b, _ in boxes if m == 'fakeram7_64x256']
-    check(sum(b[1] > die[1] + height / 2 for b in itag) == 2 and min(b[0] for b in itag) > die[0] + width / 2,
+    check(bool(directory) and max(b[2] for b in directory) < die[0] + width / 2
+          and min(b[1] for b in directory) < die[1] + height / 2, 'directory macros in the south-west')
+    check(len(itag) == 4 and sum(b[1] > die[1] + height / 2 for b in itag) == 2
+          and min(b[0] for b in itag) > die[0] + width / 2,
           'ITag macros two in the north-east and two in the south-east')
 
     # Pin sides
     # Root-port pins stand between the ITag pairs.
-    band = (max(b[3] for b in itag if b[1] < die[1] + height / 2), min(b[1] for b in itag if b[1] > die[1] + height / 2))
+    lower = [b[3] for b in itag if b[1] < die[1] + height / 2]
+    upper = [b[1] for b in itag if b[1] > die[1] + height / 2]
+    band = (max(lower, default=die[1]), min(upper, default=die[3]))
     wrong = []
     for name, layer, x, y in design['pins']:
         if x is None:
@@ -199,30 +276,161 @@ def main():
             wrong.append(f'{name} not north')
     check(not wrong, f'{len(design["pins"])} signal pins on their edges' + (f' ({wrong[:3]})' if wrong else ''))
 
-    # Routing layers
-    top = int(settings['signal_layers'].split('-')[1][1:])
-    low = int(settings['signal_layers'].split('-')[0][1:])
+    # Routing layers: signals on M1 to M7, supply straps on M8 and M9 beside the M1 and M2 rails
+    low, top = (int(v[1:]) for v in settings['signal_layers'].split('-'))
     clock_top = int(settings['clock_layers'].split('-')[1][1:])
     check(low >= 1 and top <= 7 and clock_top <= 7,
           f'signal layers {settings["signal_layers"]} and clock layers {settings["clock_layers"]} within M1 to M7')
     high_pins = [n for n, layer, _, _ in design['pins'] if layer and int(layer[1:]) > 7]
-    check(not high_pins, f'signal pins on M1 to M7' + (f' ({high_pins[:3]})' if high_pins else ''))
-    check(design['strap_layers'] <= {'M1', 'M2', 'M8', 'M9'},
-          f'supply rails and straps on {sorted(design["strap_layers"])} (M1, M2, M8, M9 allowed)')
+    check(not high_pins, 'signal pins on M1 to M7' + (f' ({high_pins[:3]})' if high_pins else ''))
+    check(design['strap_layers'] <= {'M1', 'M2', 'M8', 'M9'} and {'M8', 'M9'} <= design['strap_layers'],
+          f'supply rails and straps on {sorted(design["strap_layers"])} (M1, M2, M8, M9 allowed, M8 and M9 needed)')
 
     # Scan replacement
     # Synthesis keeps only the synchronizers as modules, so their flops are the ones with a hierarchy divider.
-    plain = [c[0] for c in cells if re.match(r'(DFF|DHL|DLL)', c[1]) and '/' not in c[0]]
-    scan = [c for c in cells if c[1].startswith('SDFH')]
-    check(not plain, f'{len(scan)} scan flops, {len(plain)} plain flops outside the synchronizers'
+    cells = [c for c in design['components'] if not is_macro(c[1], sizes)]
+    plain = [c[0] for c in cells if is_register(c[1]) and not c[1].startswith('SDF') and '/' not in c[0]]
+    scan = {c[0] for c in cells if c[1].startswith('SDFH')}
+    check(scan and not plain, f'{len(scan)} scan flops, {len(plain)} plain flops outside the synchronizers'
           + (f' ({plain[:3]})' if plain else ''))
-    chains = int(settings['scan_chains'])
+    chain_count = int(settings['scan_chains'])
     for port in ('scan_in', 'scan_out'):
-        count = len([n for n, _, _, _ in design['pins'] if re.fullmatch(port + r'\[\d+\]', n)])
-        check(count == chains, f'{count} {port} pins for {chains} chains')
+        count = len([n for n, *_ in design['pins'] if re.fullmatch(port + r'\[\d+\]', n)])
+        check(count == chain_count, f'{count} {port} pins for {chain_count} chains')
 
-    if faults:
-        print(f'{len(faults)} floorplan checks failed', file=sys.stderr)
+    # Scan chains
+    # Before stitching every SI shares the net of its own D. Stitched chains run from scan_in to scan_out
+    # and hold every scan flop once, their lengths at most one flop apart.
+    # Buffers that repair puts on a D net may split D and SI apart, so both are traced back to their source.
+    masters = {c[0]: c[1] for c in design['components']}
+    pins_of = {}
+    driver_of = {}
+    buffer_input = {}
+    for net, pins in design['nets'].items():
+        for inst, pin in pins:
+            if inst in scan and pin in ('D', 'SI'):
+                pins_of.setdefault(inst, {})[pin] = net
+            elif inst != 'PIN' and pin in ('Y', 'QN', 'Q', 'H', 'L'):
+                driver_of[net] = inst
+            elif inst != 'PIN' and pin == 'A' and re.match(r'(BUF|HB)', masters.get(inst, '')):
+                buffer_input[inst] = net
+
+    def source(net):
+        for _ in range(64):
+            inst = driver_of.get(net)
+            if inst not in buffer_input:
+                break
+            net = buffer_input[inst]
+        return net
+
+    if scan_mode == 'unstitched':
+        apart = [inst for inst in scan if 'SI' not in pins_of.get(inst, {}) or 'D' not in pins_of.get(inst, {})
+                 or source(pins_of[inst]['SI']) != source(pins_of[inst]['D'])]
+        check(not apart, f'{len(scan) - len(apart)} of {len(scan)} scan flops unstitched, SI on the source of D'
+              + (f' ({sorted(apart)[:3]})' if apart else ''))
+    else:
+        chains = trace_chains(design)
+        stitched = {port: chain for port, chain in chains.items() if chain[0] > 0}
+        lengths = [length for length, _ in stitched.values()]
+        check(len(stitched) == chain_count, f'{len(stitched)} stitched chains for {chain_count}')
+        check(all(end for _, end in stitched.values()), 'every chain ends at a scan_out pin')
+        check(sum(lengths) == len(scan), f'chains hold {sum(lengths)} of {len(scan)} scan flops')
+        check(bool(lengths) and max(lengths) - min(lengths) <= 1,
+              f'chain lengths {min(lengths, default=0)} to {max(lengths, default=0)}, at most one apart')
+    return faults
+
+
+def damages(text):
+    """Layouts that must fail, each a name and a damaged copy of the DEF text."""
+    macro = re.search(r'^    - (\S+) (fakeram7_64x28) \+ (?:SOURCE \S+ \+ )?(?:PLACED|FIXED|FIRM) '
+                      r'\( (-?\d+) (-?\d+) \) (N|FN) ;', text, re.M)
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    placement = re.search(r'^    - PLACEMENT RECT \( (-?\d+) (-?\d+) \)', text, re.M)
+    into_monitor = macro.group(0).replace(f'( {macro.group(3)} {macro.group(4)} )',
+                                          f'( {placement.group(1)} {placement.group(2)} )')
+    flipped = macro.group(0)[:-4] + (' FN ;' if macro.group(5) == 'N' else ' N ;')
+    rotated = macro.group(0)[:-len(macro.group(5)) - 2] + 'S ;'
+    die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
+    wide = f'DIEAREA ( {die.group(1)} {die.group(2)} ) ( {int(int(die.group(3)) * 1.1)} {die.group(4)} )'
+    pin = re.search(r'^    - (iommu_\S+) \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \)', text, re.M | re.S)
+    moved_pin = pin.group(0).replace(f'( {pin.group(2)} {pin.group(3)} )',
+                                     f'( {int(die.group(3)) // 2} {die.group(4)} )')
+    row = re.search(r'^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;', text, re.M)
+    monitor_row = (f'ROW DAMAGE {row.group(2)} {placement.group(1)} {placement.group(2)} {row.group(5)} '
+                   f'DO 20 BY 1 STEP {row.group(7)} 0 ;\n')
+    nets = text.index('\nNETS ')
+    scan_input = re.compile(r' \( \S+ SI \)').search(text, nets)
+    unhooked = text[:scan_input.start()] + text[scan_input.end():] if scan_input else text
+    return [
+        ('macro in the keep-out', text.replace(macro.group(0), into_monitor, 1)),
+        ('macro pins facing away', text.replace(macro.group(0), flipped, 1)),
+        ('macro turned upside down', text.replace(macro.group(0), rotated, 1)),
+        ('no M3 blockage', re.sub(r'^    - LAYER M3 RECT .*\n', '', text, count=1, flags=re.M)),
+        ('no placement blockage', re.sub(r'^    - PLACEMENT RECT .*\n', '', text, count=1, flags=re.M)),
+        ('row through the keep-out', text.replace(row.group(0) + '\n', row.group(0) + '\n' + monitor_row, 1)),
+        ('die ten percent wider', text.replace(die.group(0), wide, 1)),
+        ('IOMMU pin on the north edge', text.replace(pin.group(0), moved_pin, 1)),
+        ('signal pin on M8', text.replace(pin.group(0), re.sub(r'\+ LAYER M\d', '+ LAYER M8', pin.group(0)), 1)),
+        ('supply strap on M5', re.sub(r'(ROUTED|NEW) M9 ', r'\1 M5 ', text, count=1)),
+        ('scan input taken off its net', unhooked),
+    ], units
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('def_file', help='placed DEF; floorplan.def beside it gives the floorplan')
+    parser.add_argument('--floorplan', help='DEF of the floorplan (default: floorplan.def beside the layout)')
+    parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--lef-dir', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'),
+                                                         'platforms/asap7/lef'))
+    # The floorplan sizes the core for the target and rounds it to whole rows and sites, which moves the
+    # utilization by under 0.2 points on this die, so half a point catches a wrong size or a lost macro.
+    parser.add_argument('--tolerance', type=float, default=0.005,
+                        help='distance of the floorplan utilization from its target')
+    # Placement repair added 0.1 to 1 point in the runs so far, so more than two points means runaway repair.
+    parser.add_argument('--growth', type=float, default=0.02,
+                        help='growth of the utilization from the floorplan to the layout')
+    parser.add_argument('--scan', choices=('unstitched', 'stitched'), required=True,
+                        help='state of the scan chains that the layout must be in')
+    parser.add_argument('--selftest', action='store_true',
+                        help='damage the layout in several ways and require each damage to fail')
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef_dir)
+    if not sizes:
+        print(f'no LEF in {args.lef_dir}', file=sys.stderr)
+        return 1
+    floorplan_file = args.floorplan or os.path.join(os.path.dirname(args.def_file), 'floorplan.def')
+    floorplan = read_def(open(floorplan_file).read())
+    text = open(args.def_file).read()
+
+    if not args.selftest:
+        faults = run_checks(read_def(text, with_nets=True), settings, sizes, floorplan, args.scan,
+                            args.tolerance, args.growth, report=True)
+        if faults:
+            print(f'{len(faults)} floorplan checks failed', file=sys.stderr)
+            return 1
+        return 0
+
+    # Self-test: the layout itself passes, and every damage fails
+    failures = 0
+    faults = run_checks(read_def(text, with_nets=True), settings, sizes, floorplan, args.scan,
+                        args.tolerance, args.growth, report=False)
+    print(('ok    ' if not faults else 'FAIL  ') + f'undamaged layout passes {faults[:2]}')
+    failures += bool(faults)
+    cases, _ = damages(text)
+    for name, damaged in cases:
+        if damaged == text:
+            print(f'FAIL  {name}: the damage could not be made')
+            failures += 1
+            continue
+        faults = run_checks(read_def(damaged, with_nets=True), settings, sizes, floorplan, args.scan,
+                            args.tolerance, args.growth, report=False)
+        print(('ok    ' if faults else 'FAIL  ') + f'{name} is caught' + (f': {faults[0]}' if faults else ''))
+        failures += not faults
+    if failures:
+        print(f'{failures} self-test cases failed', file=sys.stderr)
         return 1
     return 0
 

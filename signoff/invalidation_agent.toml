@@ -48,3 +48,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Clock and reset ports get the same neighbour driver in use; in shift every
+# port is held to 40% of the 10 ns period outside, as shift.sdc sets
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
