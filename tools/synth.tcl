@@ -49,7 +49,12 @@ if {$build eq "units"} {
 read_rtl -top invalidation_agent $sources
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 
-synthesize
+# The flat build keeps its inner stages, which guide the equivalence check of the placed netlist.
+if {$build eq "units"} {
+  synthesize
+} else {
+  synthesize -stages $out_dir/stages
+}
 report_results
 
 if {$build eq "units"} {

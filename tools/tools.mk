@@ -1,9 +1,19 @@
 # Tools of the layout flow, included ahead of flow/flow.mk
+# Every tool runs on the cores of FLOW_CPUS, eight by default, as the scripts ask for eight threads.
+FLOW_CPUS ?= 0-7
+PINNED = taskset -c $(FLOW_CPUS)
 
 # Synthesis: gatesyn, one run for the layout netlist and one that keeps the units apart to count them
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
-SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIS_FILES := tools/synth.tcl
+SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
 
 # Floorplan, power grid, scan replacement and placement: laypnr, which takes OpenROAD's Tcl
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
-LAYOUT = laypnr -exit
+LAYOUT_FILES :=
+LAYOUT = $(PINNED) laypnr -exit
+
+# Equivalence of the placed netlist with the RTL: gatesyn writes the reference, eqcheck proves it
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1) $(SYNTHESIS_VERSION)
+EQUIV_FILES := tools/equiv.sh tools/equiv.yaml
+EQUIV = $(PINNED) bash tools/equiv.sh
