@@ -16,10 +16,6 @@ standard cells and 14 SRAM macros, memory BIST and full scan. It is laid out
 flat as one level. What is seen at its ports and registers is specified in the
 interface specification; this document covers how the block is built.
 
-.. contents::
-   :local:
-   :depth: 1
-
 Clocks, resets and modes
 ------------------------
 
@@ -387,3 +383,71 @@ when it is live, not yet marked, and either older than TIMEOUT ticks or of a
 disabled function. A take of the same tag in between cancels the mark. Every
 tag is visited once a tick, so a command is marked after more than TIMEOUT and
 at most TIMEOUT + 2 ticks.
+
+Protocol model checking
+-----------------------
+
+The ordering and completion rules were model-checked in Murphi before the RTL
+of the matcher, splitter and retirement was written. ``make model`` runs both
+models with rumur, outside CI, and fails on any error, deadlock, liveness
+violation or run over five minutes.
+
+The message model interleaves the IOMMU, the agent, the root port and the
+device, one rule per message or event: commands, snoops, directory clears,
+Invalidate Requests, completions with counts, the timeout mark, function enable
+and disable, orphan operations and markers, a dead device, a stuck descriptor
+port and one core reset. A message that a state does not expect is an error. It
+checks that an ITag has at most one holder, that a tag belongs to one command,
+that a command is done only when no request of it is still held, that a
+filtered command saw every snoop of its function taken no later than itself,
+and that every command gets exactly one completion. Deadlock is checked by
+letting the inputs stop at any point and requiring the agent to drain. It uses
+one function, two tags, two ITags, commands of one or two pieces and counts of
+one or two, and leaves out PASID buckets, the directory pipeline, cycle timing,
+reuse of a live tag, the register port and BIST.
+
+The pipeline model is cycle by cycle, with the phase, the busy map, the ITag
+entries, the outstanding counts, split-done, timed-out, live and
+allocation-done bits, the retirement FIFO, the allocator and orphan queues, the
+message builder, the cursor and its head load, and the row register with its
+bypass. Beyond the message model's checks it checks that an ITag is free within
+six cycles of its completion being taken, that the retirement FIFO never
+overflows, that no ITag is reserved while busy and that no piece is cut from
+another command's range. It has one function, so the bypass is never refused
+for a different function (two functions ran past 40 million states), and it
+leaves out enable, disable and core reset, which the message model covers.
+Deadlock is checked in a second run with completion counts of one only.
+
+============================ =========== ======
+check                        states      time
+============================ =========== ======
+message model                8,924,964   58 s
+pipeline model, safety       16,135,152  141 s
+pipeline model, drain        4,858,408   93 s
+============================ =========== ======
+
+Each model was seen to fail on a planted fault: a command ordered ahead of a
+same-cycle snoop, no discard of timed-out pieces (in both models) and no row
+bypass.
+
+What the models found, and what their writing settled:
+
+- An enable must not free an ITag that a piece in flight still holds. A
+  function disabled and enabled again while one of its pieces waited in the
+  allocator's queue got the same ITag reserved twice. The allocator therefore
+  discards a piece of a disabled function at its head, as it does a timed-out
+  one, and the init waits until no piece of the function is in the queue, the
+  row pipeline or the message builder. A descriptor already offered when the
+  disable is written is still sent, so software's rule that the device holds no
+  ITag counts it.
+- The FIFO room rule has to be applied when a completion is taken, not at its
+  row slot, or a completion taken while the FIFO was short of room freed its
+  ITag ten cycles later. ``rp_cpl_ready`` is raised only while the FIFO has room.
+- Orphan markers need room in the FIFO too. A full-vector completion followed
+  by an orphan operation overflowed a FIFO sized for completions alone, so an
+  orphan operation takes its slot only with one entry free beyond those
+  promised, and the completion check counts markers in flight.
+- When a timed-out head is popped while its head load is in flight, the load is
+  cancelled; otherwise the next pick cuts the popped command's range.
+- A timed-out head is popped without a piece even when its function has a free
+  ITag, and orphan operations take the allocator's row slot ahead of allocations.
