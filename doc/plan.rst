@@ -264,15 +264,21 @@ Picks are made in phase 0 only, at most one a frame.
 ===== ===== ============================================================ ==============================
 cycle phase pick pipeline                                                cursor macros
 ===== ===== ============================================================ ==============================
-A     0     eligibility, round robin, pick registered                    write-back of the last pick
+A-1   3     eligibility registered
+A     0     free ITag taken in, round robin, pick registered             write-back of the last pick
 A+1   1     pick pulse: count raised, split-done set on the last piece,  read at the picked function
             queue popped on the last piece
-A+2   2     reserved ITag from the allocator, cursor data captured       head-load write
-A+3   3     piece cut, record pushed, new cursor registered              free
-A+4   0     record offered; next arbitration                             write-back
+A+2   2     reserved ITag from the allocator, cursor data and the size   head-load write
+            of the piece captured
+A+3   3     piece cut; new page, pages left and pages left - 1           free
+            registered; record ready
+A+4   0     record offered; size and last flag of the new cursor         write-back
+            computed; next arbitration
 ===== ===== ============================================================ ==============================
 
-A function is eligible when its queue is not empty and either it is enabled,
+The eligibility of every function is registered in phase 3 and only the free
+ITag is taken in at the pick. A function is eligible when its queue is not
+empty and either it is enabled,
 has a free ITag and a loaded cursor, or its head command is marked timed out.
 Each piece is the largest 2\ :sup:`k` pages with the next page aligned to
 2\ :sup:`k` and 2\ :sup:`k` no more than the pages left. Whether the next piece
@@ -289,7 +295,9 @@ therefore followed by the next command's first pick at A+8 at the earliest,
 which is why a stream of one-page commands to one function gives one descriptor
 every eight cycles. The cursor word is spread over the four macros, with the
 next page in bits 51:0, the pages left in 83:52, the PASID in 103:84, PASID
-valid in bit 104 and global in bit 105.
+valid in bit 104, global in bit 105 and the size of the next piece in bits
+110:106, which is computed when the cursor is written so that the cut cycle
+holds only a decode and the additions.
 
 A head command marked timed out is found by a checker that visits one function
 a cycle, and is popped with no piece and no cursor read.
@@ -298,13 +306,23 @@ ITag allocation
 ~~~~~~~~~~~~~~~
 
 A pick of a piece in cycle t reserves, in t+1, the lowest clear bit of its
-function's busy row and sets it. ``itag_available`` is held low for the function
-in the pick and reservation cycles, so two picks never count on one free ITag.
+function's busy row and sets it at the end of t+1, or of t+2 when a release
+writes another row in t+1 (the reservation then waits in a pending register
+that the next reservation sees). ``itag_available`` is held low for the
+function in the pick and reservation cycles, so two picks never count on one
+free ITag.
+
+The busy map takes one row write a cycle, and each 32-bit row sits behind its
+own clock gate. Each row is read, cleared and set once and then loaded, in the
+order release, waiting reservation, new reservation, discard, init. The rows
+have no reset: after every core reset a sweep clears one row a cycle over 64
+cycles, before any function can be enabled.
 
 At the head of the allocator's record queue:
 
-- a piece whose command is timed out (or is being marked in this cycle) is
-  discarded and its ITag cleared, without waiting for descriptor space;
+- a piece whose command is timed out is discarded and its ITag cleared,
+  without waiting for descriptor space (a mark in the same cycle stops the
+  allocate at once, and the discard follows a cycle later);
 - a piece of a live command becomes an allocate operation once the message
   builder has room, and is handed to the builder in the cycle its entry is
   written;
@@ -340,7 +358,7 @@ second operation of a frame needs the bypass.
 cycle        completion path (transfer in cycle C)
 ============ ======================================================================
 C+1          port register; 64 compares of the requester ID with the enabled functions
-C+2          match vector registered, lowest set slot encoded
+C+2          match vector registered, lowest set slot encoded, vector bits counted
 C+3          slot register; read A (a completion that matched nothing is dropped here)
 C+4          lanes; new row and free flags registered
 C+5          release: busy bits cleared at the end of C+5; row written
@@ -356,19 +374,29 @@ of every valid entry with its tag, so that later frees of those ITags do not
 reach retirement, and then pushes a marker for the tag. Init writes zeros to the
 whole row.
 
-The retirement FIFO holds 64 entries. A freed row arrives as one group of up to
-32 tags in one of two group registers and is pushed one entry a cycle, so
-retirement sees one completion's frees in ITag order and a marker behind every
-earlier free. The room rule is checked in the cycle before ``rp_cpl_ready`` is
-raised: the FIFO's entries plus 32 for every completion past the check that has
-not pushed yet, plus 32 for the new one, must fit in 64. Nothing can stall
-after acceptance, so the five-cycle bound holds unconditionally.
+The retirement FIFO holds 64 entries, and its oldest entry sits in an output
+register so that retirement starts from a flop. A freed row arrives as one
+group of up to 32 tags in one of three group registers and is pushed one entry
+a cycle, so retirement sees one completion's frees in ITag order and a marker
+behind every earlier free. The room rule is checked in the cycle before
+``rp_cpl_ready`` is raised: the FIFO's entries, plus for every completion past
+the check that has not pushed yet the number of set bits in its vector (its
+exact push count once its row is registered), plus one for every orphan marker
+in flight, plus 32 for the new completion, must fit in 64. A completion can
+never push more entries than it has vector bits, so counting the bits keeps the
+rule exact while letting one completion in every frame through. Nothing can
+stall after acceptance, so the five-cycle bound holds unconditionally.
 
 Retirement and timeout
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Retirement keeps, for each tag, the live, split-done and timed-out bits and a
-6-bit outstanding count. The count table has one read port: in a pick cycle it
+6-bit outstanding count, each count behind its own clock gate and written only
+through one count port. The count is not cleared at the take: a timed-out
+command's marker writes it to zero, and a sweep after every core reset zeroes
+all counts while the directory sweep holds the ports closed. Verdicts are held
+in the cycles in which the splitter pops a queue, so a push and a pop never
+meet on the function queues. The count table has one read port: in a pick cycle it
 serves the pick, and otherwise it takes one entry from the retirement FIFO, so
 the FIFO drains three entries a frame. A free that brings the count to zero on
 a split, live command that is not timed out queues a done completion. A marker
@@ -378,9 +406,10 @@ never taken.
 
 The timeout scan writes function and timestamp into the command state at the
 take. A tick is 1,024 cycles and the timestamp has 24 bits. In every phase 3
-the scan reads the word of its pointer, and in the next cycle it marks the tag
-when it is live, not yet marked, and either older than TIMEOUT ticks or of a
-disabled function. A take of the same tag in between cancels the mark. Every
+the scan reads the word of its pointer and registers it, and two cycles after
+the read it marks the tag when it is live, not yet marked, and either older
+than TIMEOUT ticks or of a disabled function. A take of the same tag in between
+cancels the mark. Every
 tag is visited once a tick, so a command is marked after more than TIMEOUT and
 at most TIMEOUT + 2 ticks.
 
