@@ -262,6 +262,15 @@ STATUS.idle is 1 when no tag is live, no command or completion is inside the
 agent or waiting at a port, no function enable is in progress and the directory
 sweep has ended. ITags still held by devices do not count.
 
+Software enables a function only when none of its commands is live and its
+device has answered, or can no longer answer, every Invalidate Request sent for
+it. After a disable the agent picks no new piece of the function, but a
+descriptor already picked is still sent, so software waits until the last
+command of the function has completed and the device has answered what was
+sent up to then (after a device reset, or once the Invalidation Completion
+timeout has passed). The enable also waits inside the agent until no piece of
+the function is left between its pick and the root port.
+
 Writing FUNCTION[f] with bit 16 set, while the function is disabled, starts its
 enable: all 32 ITags of the function are made free and their entries cleared,
 and only then does bit 16 read 1. Bit 17 reads 1 in between. Writing bit 16 as

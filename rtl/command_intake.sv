@@ -66,15 +66,11 @@ module command_intake
     end
   end
 
-  // The data registers load whenever the port may transfer, which keeps the port input off any
-  // enable logic. The held flags say whether a transfer took place.
+  // The data registers load in every cycle and are used only in the cycle after a transfer, which
+  // the held flags mark.
   always_ff @(posedge clk) begin
-    if (command_ready_reg) begin
-      command_word <= cmd_data;
-    end
-    if (snoop_ready_reg) begin
-      snoop_word <= snoop_data;
-    end
+    command_word <= cmd_data;
+    snoop_word <= snoop_data;
   end
 
   // command fields
@@ -119,11 +115,9 @@ module command_intake
   end
 
   always_ff @(posedge clk) begin
-    if (command_held) begin
-      take_tag <= check_tag;
-      take_function <= check_function;
-      take_word <= command_word;
-    end
+    take_tag <= check_tag;
+    take_function <= check_function;
+    take_word <= command_word;
   end
 
   // snoop fields
@@ -202,7 +196,7 @@ module command_intake
   assign idle = ~command_held & ~snoop_held & ~take_valid & ~command_offered & ~snoop_offered & (queue_count == 4'd0);
 
   // checks
-  take_not_in_phase_3 : assert property (@(posedge clk) disable iff (reset) take_valid |-> phase != 2'd3);
-  queue_never_overflows : assert property (@(posedge clk) disable iff (reset) queue_count <= 4'(QUEUE_DEPTH));
+  take_not_in_phase_3 : assert property (@(posedge clk) disable iff (reset !== 1'b0) take_valid |-> phase != 2'd3);
+  queue_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_count <= 4'(QUEUE_DEPTH));
 
 endmodule

@@ -8,6 +8,7 @@ module command_retirement
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         bist_active,
   input  logic         take_valid,
   input  logic [7:0]   take_tag,
@@ -47,17 +48,23 @@ module command_retirement
   // completion queue state, needed for the readies
   logic [3:0] queue_count;
 
-  // The count table has one read port, shared by the pick and the retirement FIFO. A pick comes
-  // at most once a frame, so the FIFO is held for that cycle.
-  assign verdict_ready = queue_count <= 4'(QUEUE_DEPTH - 2);
-  assign retire_ready = (queue_count <= 4'(QUEUE_DEPTH - 2)) & ~pick_valid;
+  // The count table has one port, shared by the pick and the retirement FIFO. A pick comes at most
+  // once a frame, so the FIFO is held for that cycle. Verdicts are held while the splitter pops,
+  // which keeps pushes and pops of the function queues in different cycles.
+  logic clearing;
+
+  assign verdict_ready = (queue_count <= 4'(QUEUE_DEPTH - 2)) & ~(pick_valid & pick_last);
+  assign retire_ready = (queue_count <= 4'(QUEUE_DEPTH - 2)) & ~pick_valid & ~clearing;
 
   // events
   logic         increment;
   logic         decrement;
   logic         marker;
+  logic [7:0]   clear_tag;
+  logic [7:0]   held_tag;
   logic [7:0]   count_tag;
   logic [255:0] count_select;
+  logic         count_write;
   logic [5:0]   selected_count;
   logic [5:0]   updated_count;
   logic         marked_now;
@@ -68,10 +75,35 @@ module command_retirement
   assign increment = pick_valid & pick_piece;
   assign decrement = retire_valid & retire_ready & ~retire_marker;
   assign marker = retire_valid & retire_ready & retire_marker;
-  assign count_tag = pick_valid ? pick_tag : retire_tag;
+  // The count is zeroed by the marker of a timed-out command, whose pieces may still be counted,
+  // and by a sweep over all tags after reset, so every take finds it at zero.
+  assign held_tag = clearing ? clear_tag : pick_tag;
+  assign count_tag = (clearing | pick_valid) ? held_tag : retire_tag;
   assign count_select = 256'd1 << count_tag;
+  assign count_write = clearing | increment | decrement | marker;
   assign selected_count = count[count_tag];
-  assign updated_count = pick_valid ? selected_count + 6'd1 : selected_count - 6'd1;
+
+  always_comb begin
+    if (clearing | marker) begin
+      updated_count = 6'd0;
+    end else if (pick_valid) begin
+      updated_count = selected_count + 6'd1;
+    end else begin
+      updated_count = selected_count - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clearing <= 1'b1;
+      clear_tag <= 8'd0;
+    end else if (clearing) begin
+      clear_tag <= clear_tag + 8'd1;
+      if (clear_tag == 8'hff) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
 
   // A mark in this cycle wins over the last free, because the allocator will send an orphan
   // marker for it and that marker must be the only completion.
@@ -89,7 +121,6 @@ module command_retirement
 
   // per-tag state
   logic [255:0] take_hit;
-  logic [255:0] count_hit;
   logic [255:0] split_hit;
   logic [255:0] retire_hit;
   logic [255:0] mark_hit;
@@ -97,7 +128,6 @@ module command_retirement
   logic [255:0] handed_over_hit;
 
   assign take_hit = take_valid ? (256'd1 << take_tag) : 256'd0;
-  assign count_hit = count_select & {256{increment | decrement}};
   assign split_hit = count_select & {256{pick_valid & pick_last}};
   assign retire_hit = count_select & {256{done | marker}};
   assign mark_hit = mark_set ? (256'd1 << mark_tag) : 256'd0;
@@ -120,13 +150,21 @@ module command_retirement
   end
 
   for (genvar tag = 0; tag < 256; tag++) begin : g_count
-    always_ff @(posedge clk) begin
-      if (take_hit[tag]) begin
-        count[tag] <= 6'd0;
-      end else if (count_hit[tag]) begin
-        count[tag] <= updated_count;
-      end
+    logic       count_clock;
+    logic [5:0] count_register;
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_write & count_select[tag]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      count_register <= updated_count;
     end
+
+    assign count[tag] = count_register;
   end
 
   assign tag_live = live;
@@ -191,17 +229,19 @@ module command_retirement
     handed_over_tag <= output_entry[7:0];
   end
 
-  assign idle = ~(|live) & ~(|queued) & (queue_count == 4'd0) & ~output_valid & ~handed_over;
+  assign idle = ~(|tag_busy) & (queue_count == 4'd0) & ~output_valid & ~handed_over;
 
   // checks
-  count_never_underflows : assert property (@(posedge clk) disable iff (reset) decrement |-> selected_count != 6'd0);
-  count_never_overflows : assert property (@(posedge clk) disable iff (reset) increment |-> selected_count != 6'h3f);
-  take_of_free_tag : assert property (@(posedge clk) disable iff (reset) take_valid |-> ~tag_busy[take_tag]);
-  free_of_live_command : assert property (@(posedge clk) disable iff (reset) decrement |-> live[retire_tag]);
-  marker_of_timed_out_command : assert property (@(posedge clk) disable iff (reset) marker |-> live[retire_tag] & timed_out[retire_tag]);
-  filtered_of_live_command : assert property (@(posedge clk) disable iff (reset) verdict_taken_command |-> live[verdict_tag]);
-  pick_of_live_command : assert property (@(posedge clk) disable iff (reset) pick_valid |-> live[pick_tag] & ~split_done[pick_tag]);
-  mark_of_live_command : assert property (@(posedge clk) disable iff (reset) mark_set |-> live[mark_tag] & ~timed_out[mark_tag]);
-  completion_queue_never_overflows : assert property (@(posedge clk) disable iff (reset) queue_count <= 4'(QUEUE_DEPTH));
+  count_never_underflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) decrement |-> selected_count != 6'd0);
+  count_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) increment |-> selected_count != 6'h3f);
+  take_of_free_tag : assert property (@(posedge clk) disable iff (reset !== 1'b0) take_valid |-> ~tag_busy[take_tag]);
+  free_of_live_command : assert property (@(posedge clk) disable iff (reset !== 1'b0) decrement |-> live[retire_tag]);
+  marker_of_timed_out_command : assert property (@(posedge clk) disable iff (reset !== 1'b0) marker |-> live[retire_tag] & timed_out[retire_tag]);
+  filtered_of_live_command : assert property (@(posedge clk) disable iff (reset !== 1'b0) verdict_taken_command |-> live[verdict_tag]);
+  pick_of_live_command : assert property (@(posedge clk) disable iff (reset !== 1'b0) pick_valid |-> live[pick_tag] & ~split_done[pick_tag]);
+  mark_of_live_command : assert property (@(posedge clk) disable iff (reset !== 1'b0) mark_set |-> live[mark_tag] & ~timed_out[mark_tag]);
+  count_zero_at_take : assert property (@(posedge clk) disable iff (reset !== 1'b0) take_valid |-> count[take_tag] == 6'd0);
+  take_after_clearing : assert property (@(posedge clk) disable iff (reset !== 1'b0) clearing |-> ~take_valid & ~pick_valid);
+  completion_queue_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_count <= 4'(QUEUE_DEPTH));
 
 endmodule

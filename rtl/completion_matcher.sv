@@ -7,7 +7,8 @@
 // and a second operation on the same function takes the registered row
 // instead of the stale macro data. Freed entries push their command tag into
 // the retirement FIFO, and a completion is only accepted while the FIFO has
-// room for 32 entries for it and for every completion not yet pushed.
+// room for 32 entries for it and for what every earlier completion can still
+// push (at most its vector's bit count).
 module completion_matcher #(
   parameter int MATCH_LANES = 32
 ) (
@@ -53,6 +54,7 @@ module completion_matcher #(
   localparam logic [1:0] ROW_ALLOCATE = 2'd1;
   localparam logic [1:0] ROW_ORPHAN = 2'd2;
   localparam logic [1:0] ROW_INIT = 2'd3;
+  localparam int GROUPS = 3;
 
   // frame schedule
   //
@@ -127,11 +129,20 @@ module completion_matcher #(
   assign unused_cpl_data = cpl_data[63:51];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // requester ID compare
+  // requester ID compare and vector bit count
   logic        lookup_valid;
   logic [63:0] lookup_match;
   logic [31:0] lookup_vector;
   logic [2:0]  lookup_count;
+  logic [5:0]  lookup_bits;
+  logic [5:0]  port_bits;
+
+  always_comb begin
+    port_bits = '0;
+    for (int entry = 0; entry < 32; entry++) begin
+      port_bits = port_bits + 6'(port_vector[entry]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -148,6 +159,7 @@ module completion_matcher #(
       end
       lookup_vector <= port_vector;
       lookup_count <= port_count;
+      lookup_bits <= port_bits;
     end
   end
 
@@ -168,6 +180,7 @@ module completion_matcher #(
   logic [5:0]  slot_function;
   logic [31:0] slot_vector;
   logic [3:0]  slot_limit;
+  logic [5:0]  slot_bits;
   logic        slot_go;
   logic        slot_drop;
 
@@ -185,6 +198,7 @@ module completion_matcher #(
       slot_function <= lowest_match;
       slot_vector <= lookup_vector;
       slot_limit <= (lookup_count == 3'd0) ? 4'd8 : {1'b0, lookup_count};
+      slot_bits <= lookup_bits;
     end
   end
 
@@ -204,6 +218,7 @@ module completion_matcher #(
   // operations of the frame
   logic       op_a_valid;
   logic [5:0] op_a_function;
+  logic       op_a_grouped;
   logic       op_b_valid;
   logic [1:0] op_b_kind;
   logic [5:0] op_b_function;
@@ -226,6 +241,7 @@ module completion_matcher #(
   always_ff @(posedge clk) begin
     if (position == POS_READ_A) begin
       op_a_function <= slot_function;
+      op_a_grouped <= (slot_bits != 6'd0);
     end
     if (row_accept) begin
       op_b_kind <= row_op_kind;
@@ -285,6 +301,7 @@ module completion_matcher #(
   logic [31:0][13:0] row_entry;
   logic [31:0]       row_freed;
   logic [31:0]       row_pushed;
+  logic [31:0]       row_unpushed;
   logic [31:0]       row_dropped;
 
   // Entry bits 31:14 are spare. They are written as zero and never read.
@@ -303,6 +320,7 @@ module completion_matcher #(
     logic [HALVES-1:0][13:0] lane_entry;
     logic [HALVES-1:0]       lane_freed;
     logic [HALVES-1:0]       lane_pushed;
+    logic [HALVES-1:0]       lane_unpushed;
     logic [HALVES-1:0]       lane_dropped;
 
     for (genvar half = 0; half < HALVES; half++) begin : g_half
@@ -311,6 +329,7 @@ module completion_matcher #(
       assign row_entry[half * MATCH_LANES + lane] = lane_entry[half];
       assign row_freed[half * MATCH_LANES + lane] = lane_freed[half];
       assign row_pushed[half * MATCH_LANES + lane] = lane_pushed[half];
+      assign row_unpushed[half * MATCH_LANES + lane] = lane_unpushed[half];
       assign row_dropped[half * MATCH_LANES + lane] = lane_dropped[half];
     end
 
@@ -329,6 +348,7 @@ module completion_matcher #(
       .entry       (lane_entry),
       .freed       (lane_freed),
       .pushed      (lane_pushed),
+      .unpushed    (lane_unpushed),
       .dropped     (lane_dropped)
     );
   end
@@ -416,18 +436,21 @@ module completion_matcher #(
     end
   end
 
-  // release and push counts
-  logic [5:0] push_count;
+  // release and bit counts of the new row
   logic [5:0] drop_count;
+  logic [5:0] unpushed_count;
+  logic       row_pushes;
 
   always_comb begin
-    push_count = '0;
     drop_count = '0;
+    unpushed_count = '0;
     for (int entry = 0; entry < 32; entry++) begin
-      push_count = push_count + 6'(row_pushed[entry]);
       drop_count = drop_count + 6'(row_dropped[entry]);
+      unpushed_count = unpushed_count + 6'(row_unpushed[entry]);
     end
   end
+
+  assign row_pushes = |row_pushed;
 
   assign release_function = op_a_function;
   assign release_mask = row_freed;
@@ -453,6 +476,7 @@ module completion_matcher #(
   // retirement FIFO
   logic             group_row;
   logic             group_marker;
+  logic             group_empty;
   logic             group_done;
   logic [31:0][7:0] row_tags;
   logic [6:0]       fifo_count;
@@ -462,11 +486,14 @@ module completion_matcher #(
     assign row_tags[entry] = row_entry[entry][9:2];
   end
 
-  assign group_row = release_valid & (push_count != 6'd0);
+  assign group_row = release_valid & row_pushes;
+  assign group_empty = release_valid & op_a_grouped & ~row_pushes;
   assign group_marker = (position == POS_MARKER) & op_b_valid & (op_b_kind == ROW_ORPHAN);
   assign retire_pop = retire_valid & retire_ready;
 
-  completion_fifo u_fifo (
+  completion_fifo #(
+    .GROUPS (GROUPS)
+  ) u_fifo (
     .clk           (clk),
     .reset         (reset),
     .row_valid     (group_row),
@@ -484,28 +511,48 @@ module completion_matcher #(
 
   // FIFO room
   //
-  // committed counts the FIFO entries plus every entry still to come from
-  // operations past their room check: 32 for a completion until its row is
-  // registered, then its exact push count, and 1 for an orphan marker.
-  // groups counts the group registers taken or promised the same way.
+  // committed counts the FIFO entries plus every entry that can still come
+  // from operations past their room check: the vector's bit count for a
+  // completion from the cycle after its requester ID compare until its row is
+  // known, then its exact push count, and 1 for an orphan marker. The row's
+  // unpushed bits are given back one cycle after the row is registered, so
+  // every count enters committed from a register. groups counts the group
+  // registers taken or promised the same way, one per completion with a
+  // vector bit set and one per orphan marker.
+  logic       settle_valid;
+  logic [5:0] settle_count;
   logic [6:0] committed;
   logic [1:0] groups;
   logic [7:0] committed_next;
   logic [2:0] groups_next;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_valid <= 1'b0;
+    end else begin
+      settle_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_valid) begin
+      settle_count <= unpushed_count;
+    end
+  end
+
   always_comb begin
     committed_next = {1'b0, committed};
-    if (accept) begin
-      committed_next = committed_next + 8'd32;
+    if (lookup_valid) begin
+      committed_next = committed_next + 8'(lookup_bits);
     end
     if (orphan_accept) begin
       committed_next = committed_next + 8'd1;
     end
     if (slot_drop) begin
-      committed_next = committed_next - 8'd32;
+      committed_next = committed_next - 8'(slot_bits);
     end
-    if (release_valid) begin
-      committed_next = committed_next - 8'd32 + 8'(push_count);
+    if (settle_valid) begin
+      committed_next = committed_next - 8'(settle_count);
     end
     if (retire_pop) begin
       committed_next = committed_next - 8'd1;
@@ -514,8 +561,8 @@ module completion_matcher #(
 
   always_comb begin
     groups_next = {1'b0, groups};
-    groups_next = groups_next + 3'(accept) + 3'(orphan_accept);
-    groups_next = groups_next - 3'(slot_drop) - 3'(release_valid & (push_count == 6'd0)) - 3'(group_done);
+    groups_next = groups_next + 3'(lookup_valid & (lookup_bits != 6'd0)) + 3'(orphan_accept);
+    groups_next = groups_next - 3'(slot_drop & (slot_bits != 6'd0)) - 3'(group_empty) - 3'(group_done);
   end
 
   always_ff @(posedge clk) begin
@@ -528,13 +575,16 @@ module completion_matcher #(
     end
   end
 
-  // Room is decided one cycle ahead of the acceptance cycle, from counts
-  // that can only fall until then. A waiting orphan gets its room first.
+  // Room is decided one cycle ahead of the acceptance cycle, from counts that
+  // can only fall until then, because the bit count of the completion before
+  // has been added by then. The new completion is taken to push 32 entries. A
+  // waiting orphan gets its room first.
   logic orphan_fits;
   logic completion_fits;
 
-  assign orphan_fits = row_op_valid & (row_op_kind == ROW_ORPHAN) & (groups < 2'd2) & (committed < 7'd64);
-  assign completion_fits = ((3'(groups) + 3'(orphan_fits)) < 3'd2) & ((8'(committed) + 8'(orphan_fits) + 8'd32) <= 8'd64);
+  assign orphan_fits = row_op_valid & (row_op_kind == ROW_ORPHAN) & (3'(groups) < 3'(GROUPS)) & (committed < 7'd64);
+  assign completion_fits = ((3'(groups) + 3'(orphan_fits)) < 3'(GROUPS))
+                         & ((8'(committed) + 8'(orphan_fits) + 8'd32) <= 8'd64);
 
   // The port is also closed at once when BIST starts and during the directory
   // sweep, so no completion is taken while the logic behind it is reset.
@@ -557,28 +607,28 @@ module completion_matcher #(
 
   // assertions
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (HALVES * MATCH_LANES == 32 && HALVES <= 2);
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) accept |-> (position == POS_READ_B));
-  assert property (@(posedge clk) disable iff (reset) row_accept |-> (position == POS_READ_B));
-  assert property (@(posedge clk) disable iff (reset) slot_valid |-> (position == POS_READ_A));
-  assert property (@(posedge clk) disable iff (reset) committed_next <= 8'd64);
-  assert property (@(posedge clk) disable iff (reset) groups_next <= 3'd2);
-  assert property (@(posedge clk) disable iff (reset) fifo_count <= committed);
-  assert property (@(posedge clk) disable iff (reset) orphan_accept |-> orphan_room);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> (position == POS_READ_B));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) row_accept |-> (position == POS_READ_B));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_valid |-> (position == POS_READ_A));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) committed_next <= 8'd64);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) groups_next <= 3'(GROUPS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fifo_count <= committed);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) orphan_accept |-> orphan_room);
 
   // Every accepted completion reaches its release cycle RELEASE_DELAY cycles
   // later (the allocator clears the busy bits at the end of it) unless it was
   // dropped at the slot, which with at most six cycles is the free bound.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $past(accept, RELEASE_DELAY) |-> (release_valid || $past(slot_drop, RELEASE_DELAY - 3)));
-  assert property (@(posedge clk) disable iff (reset) release_valid |-> $past(accept, RELEASE_DELAY));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) release_valid |-> $past(accept, RELEASE_DELAY));
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (RELEASE_DELAY <= 6);
     end
   end

@@ -1,15 +1,18 @@
 // Per-function command queues as linked lists over tags.
 // Each function keeps a head and a tail tag and every tag a next link, so the 64 queues share the
-// 256 tags without a fixed depth. A push and a pop on one function may meet in the same cycle,
-// also when the queue holds a single command.
+// 256 tags without a fixed depth. A push and a pop never fall in one cycle, so both share one
+// function port, one tail read and one head write bus. Every link, head and tail register has a
+// clock gate of its own in place of a load multiplexer.
 module function_queues (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         enqueue_valid,
   input  logic [7:0]   enqueue_tag,
   input  logic [5:0]   enqueue_function,
   input  logic         pop_valid,
   input  logic [5:0]   pop_function,
+  input  logic [7:0]   pop_tag,
   output logic [63:0]  nonempty,
   output logic [511:0] head_tag
 );
@@ -18,67 +21,104 @@ module function_queues (
   logic [7:0] head [64];
   logic [7:0] tail [64];
 
-  for (genvar slot = 0; slot < 64; slot++) begin : g_head
+  for (genvar slot = 0; slot < 64; slot++) begin : g_head_tag
     assign head_tag[slot*8 +: 8] = head[slot];
   end
 
-  // pop side
-  logic [7:0] pop_head;
-  logic [7:0] pop_tail;
+  // shared function port
+  logic [5:0] port_function;
+  logic [7:0] port_tail;
+  logic       port_nonempty;
+
+  assign port_function = pop_valid ? pop_function : enqueue_function;
+  assign port_tail = tail[port_function];
+  assign port_nonempty = nonempty[port_function];
+
+  // A pop removes the head, which is the tag the splitter picked, so the head needs no selection.
   logic       pop_single;
   logic [7:0] pop_next;
-
-  assign pop_head = head[pop_function];
-  assign pop_tail = tail[pop_function];
-  assign pop_single = pop_head == pop_tail;
-  assign pop_next = next_tag[pop_head];
-
-  // push side
-  // A push onto a queue whose only command leaves in this cycle starts the queue afresh.
-  logic [7:0] enqueue_tail;
-  logic       emptied;
   logic       enqueue_link;
+  logic       head_write;
+  logic [7:0] head_data;
 
-  assign enqueue_tail = tail[enqueue_function];
-  assign emptied = pop_valid & pop_single & (pop_function == enqueue_function);
-  assign enqueue_link = enqueue_valid & nonempty[enqueue_function] & ~emptied;
+  assign pop_single = pop_tag == port_tail;
+  assign pop_next = next_tag[pop_tag];
+  assign enqueue_link = enqueue_valid & port_nonempty;
+  assign head_write = (pop_valid & ~pop_single) | (enqueue_valid & ~port_nonempty);
+  assign head_data = pop_valid ? pop_next : enqueue_tag;
 
-  always_ff @(posedge clk) begin
-    if (enqueue_link) begin
-      next_tag[enqueue_tail] <= enqueue_tag;
+  // links
+  for (genvar tag = 0; tag < 256; tag++) begin : g_link
+    logic link_clock;
+
+    clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (enqueue_link & (port_tail == 8'(tag))),
+      .test_enable (scan_en),
+      .gated_clk   (link_clock)
+    );
+
+    logic [7:0] link;
+
+    always_ff @(posedge link_clock) begin
+      link <= enqueue_tag;
     end
+
+    assign next_tag[tag] = link;
   end
 
+  // head, tail and occupancy per function
   for (genvar slot = 0; slot < 64; slot++) begin : g_queue
-    logic push_here;
-    logic pop_here;
+    logic       selected;
+    logic       head_clock;
+    logic       tail_clock;
+    logic [7:0] head_register;
+    logic [7:0] tail_register;
 
-    assign push_here = enqueue_valid & (enqueue_function == 6'(slot));
-    assign pop_here = pop_valid & (pop_function == 6'(slot));
+    assign selected = port_function == 6'(slot);
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_write & selected),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (enqueue_valid & selected),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head_register <= head_data;
+    end
+
+    always_ff @(posedge tail_clock) begin
+      tail_register <= enqueue_tag;
+    end
+
+    assign head[slot] = head_register;
+    assign tail[slot] = tail_register;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         nonempty[slot] <= 1'b0;
-      end else if (push_here) begin
+      end else if (enqueue_valid & selected) begin
         nonempty[slot] <= 1'b1;
-      end else if (pop_here & pop_single) begin
+      end else if (pop_valid & pop_single & selected) begin
         nonempty[slot] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (push_here & ~enqueue_link) begin
-        head[slot] <= enqueue_tag;
-      end else if (pop_here & ~pop_single) begin
-        head[slot] <= pop_next;
-      end
-      if (push_here) begin
-        tail[slot] <= enqueue_tag;
       end
     end
   end
 
   // checks
-  pop_only_when_nonempty : assert property (@(posedge clk) disable iff (reset) pop_valid |-> nonempty[pop_function]);
+  pop_only_when_nonempty : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      pop_valid |-> nonempty[pop_function]);
+  pop_of_head : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      pop_valid |-> pop_tag == head[pop_function]);
+  push_apart_from_pop : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      ~(pop_valid & enqueue_valid));
 
 endmodule

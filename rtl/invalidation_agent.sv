@@ -41,8 +41,8 @@ module invalidation_agent #(
   assign scan_out = 16'h0000;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [16:0] scan_inputs_unused;
-  assign scan_inputs_unused = {scan_en, scan_in};
+  logic [15:0] scan_inputs_unused;
+  assign scan_inputs_unused = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // clocks and resets
@@ -453,11 +453,13 @@ module invalidation_agent #(
   function_queues u_function_queues (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .enqueue_valid    (enqueue_valid),
     .enqueue_tag      (enqueue_tag),
     .enqueue_function (enqueue_function),
     .pop_valid        (pop_valid),
     .pop_function     (pop_function),
+    .pop_tag          (pick_tag),
     .nonempty         (queue_nonempty),
     .head_tag         (queue_head_tag)
   );
@@ -548,6 +550,10 @@ module invalidation_agent #(
   logic [7:0]   retire_tag;
   logic         retire_marker;
 
+  // pieces held in the message builder
+  logic [1:0]   builder_held_valid;
+  logic [11:0]  builder_held_function;
+
   logic         allocator_idle;
   logic         builder_idle;
   logic         matcher_idle;
@@ -555,6 +561,7 @@ module invalidation_agent #(
   itag_allocator u_itag_allocator (
     .clk                 (clk),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .pick_valid          (pick_valid),
     .pick_function       (pick_function),
     .pick_piece          (pick_piece),
@@ -582,6 +589,9 @@ module invalidation_agent #(
     .enable_req_valid    (enable_req_valid),
     .enable_req_ready    (enable_req_ready),
     .enable_req_function (enable_req_function),
+    .func_enable         (func_enable),
+    .builder_held_valid    (builder_held_valid),
+    .builder_held_function (builder_held_function),
     .row_op_valid        (row_op_valid),
     .row_op_ready        (row_op_ready),
     .row_op_kind         (row_op_kind),
@@ -621,6 +631,8 @@ module invalidation_agent #(
     .desc_valid          (rp_desc_valid),
     .desc_ready          (rp_desc_ready),
     .desc_data           (rp_desc_data),
+    .held_valid          (builder_held_valid),
+    .held_function       (builder_held_function),
     .idle                (builder_idle)
   );
 
@@ -672,6 +684,7 @@ module invalidation_agent #(
   command_retirement u_command_retirement (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .bist_active      (bist_active),
     .take_valid       (take_valid),
     .take_tag         (take_tag),

@@ -2,13 +2,15 @@
 // reserves the lowest free ITag for each picked piece, and runs the queue of
 // the splitter's records. The head piece is written into the ITag row by an
 // allocate operation and then handed to the message builder, or discarded
-// when its command has timed out, and the last record of a timed-out command
-// queues the command's orphan operation. Marks that come after the last
-// record queue their orphan operation directly, and a function enable sends
-// the init operation that clears the row.
+// when its command has timed out or its function is disabled, and the last
+// record of a timed-out command queues the command's orphan operation. Marks
+// that come after the last record queue their orphan operation directly, and
+// a function enable sends the init operation that clears the row. The busy
+// map takes one row update a cycle, through a clock gate per row.
 module itag_allocator (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         pick_valid,
   input  logic [5:0]   pick_function,
   input  logic         pick_piece,
@@ -36,6 +38,9 @@ module itag_allocator (
   input  logic         enable_req_valid,
   output logic         enable_req_ready,
   input  logic [5:0]   enable_req_function,
+  input  logic [63:0]  func_enable,
+  input  logic [1:0]   builder_held_valid,
+  input  logic [11:0]  builder_held_function,
   output logic         row_op_valid,
   input  logic         row_op_ready,
   output logic [1:0]   row_op_kind,
@@ -63,7 +68,8 @@ module itag_allocator (
   localparam logic [1:0] ROW_ALLOCATE = 2'd1;
   localparam logic [1:0] ROW_ORPHAN = 2'd2;
   localparam logic [1:0] ROW_INIT = 2'd3;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_INDEX = $clog2(QUEUE_DEPTH);
   localparam int ORPHAN_DEPTH = 4;
 
   typedef struct packed {
@@ -82,8 +88,11 @@ module itag_allocator (
   logic              pick_held;
   logic [5:0]        pick_held_function;
   logic [63:0][31:0] busy;
+  logic              pending_valid;
+  logic [5:0]        pending_function;
+  logic [31:0]       pending_select;
   logic [31:0]       reserve_row;
-  logic [31:0]       reserve_onehot;
+  logic [31:0]       reserve_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,25 +108,39 @@ module itag_allocator (
     end
   end
 
-  assign reserve_row = busy[pick_held_function];
-
+  // A reservation that lost the row port to a release waits in the pending
+  // register, so the row is read with the pending bit set.
   always_comb begin
-    reserve_itag = '0;
-    for (int itag = ITAGS - 1; itag >= 0; itag--) begin
-      if (!reserve_row[itag]) begin
-        reserve_itag = 5'(itag);
-      end
+    reserve_row = busy[pick_held_function];
+    if (pending_valid && (pending_function == pick_held_function)) begin
+      reserve_row = reserve_row | pending_select;
     end
   end
 
-  assign reserve_onehot = pick_held ? (32'd1 << reserve_itag) : 32'd0;
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    for (int itag = 0; itag < ITAGS; itag++) begin
+      reserve_select[itag] = ~reserve_row[itag] & ~below;
+      below = below | ~reserve_row[itag];
+    end
+  end
+
+  always_comb begin
+    reserve_itag = '0;
+    for (int itag = 0; itag < ITAGS; itag++) begin
+      if (reserve_select[itag]) begin
+        reserve_itag = reserve_itag | 5'(itag);
+      end
+    end
+  end
 
   // record queue
   record_t [QUEUE_DEPTH-1:0] queue;
   logic [QUEUE_DEPTH-1:0]    queue_valid;
   logic [QUEUE_DEPTH-1:0]    queue_piece;
-  logic [1:0]                queue_head;
-  logic [1:0]                queue_tail;
+  logic [QUEUE_INDEX-1:0]    queue_head;
+  logic [QUEUE_INDEX-1:0]    queue_tail;
   logic [2:0]                queue_count;
   logic                      record_push;
   record_t                   record_in;
@@ -142,7 +165,11 @@ module itag_allocator (
   logic    mark_accept;
   logic    mark_push;
   logic    head_timed_out;
+  logic    head_timed_out_early;
+  logic    head_disabled_early;
+  logic    head_dropped_early;
   logic    alloc_issued;
+  logic    discard_wanted;
   logic    written_now;
   logic    discard;
   logic    piece_finished;
@@ -169,12 +196,18 @@ module itag_allocator (
   // pushes an orphan operation only once the last record has left the head.
   assign mark_accept = mark_valid & mark_ready;
   assign mark_push = mark_accept & alloc_done[mark_tag];
-  assign head_timed_out = timed_out[head.tag] | (mark_accept & (mark_tag == head.tag));
+  assign head_timed_out = head_timed_out_early | (mark_accept & (mark_tag == head.tag));
 
-  // A timed-out piece gives its ITag back through the clear port, which a
-  // release of the row pipeline takes first.
+  // A piece of a timed-out command or of a disabled function gives its ITag
+  // back through the busy map port, after releases and reservations. The
+  // discard goes by the early lookups alone, so a mark of this cycle only
+  // stops the allocate and the discard follows a cycle later. A disable is
+  // seen a cycle late, which is harmless because the init of the next enable
+  // waits for any allocate issued meanwhile.
   assign written_now = alloc_issued & row_op_written;
-  assign discard = head_valid & head_piece & ~alloc_issued & head_timed_out & ~release_valid;
+  assign head_dropped_early = head_timed_out_early | head_disabled_early;
+  assign discard_wanted = head_valid & head_piece & ~alloc_issued & head_dropped_early;
+  assign discard = discard_wanted & ~release_valid & ~pending_valid & ~pick_held;
   assign piece_finished = written_now | discard;
   assign head_free = head_valid & (~head_piece | piece_finished);
   assign needs_orphan = head.last & head_timed_out;
@@ -193,10 +226,18 @@ module itag_allocator (
 
   assign row_op_free = ~row_op_valid | row_op_ready;
 
-  // The enable waits until no piece of the function is left that holds a
-  // reservation, so the busy row it clears can't be set again by an old piece.
+  // The init waits until no piece of the function holds an ITag between the
+  // pick and the descriptor port. Otherwise the row it clears could hand an
+  // ITag to a new piece while an old piece with the same ITag is still on its
+  // way to the device. Allocates in flight keep their queue entry until the
+  // builder takes them.
   always_comb begin
     enable_blocked = record_valid & record_piece & (record_function == enable_req_function);
+    for (int entry = 0; entry < 2; entry++) begin
+      if (builder_held_valid[entry] && (builder_held_function[entry*6 +: 6] == enable_req_function)) begin
+        enable_blocked = 1'b1;
+      end
+    end
     enable_blocked = enable_blocked | (pick_held & (pick_held_function == enable_req_function));
     enable_blocked = enable_blocked | (pick_valid & pick_piece & (pick_function == enable_req_function));
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
@@ -206,10 +247,10 @@ module itag_allocator (
     end
   end
 
-  assign enable_req_ready = row_op_free & ~release_valid & ~discard & ~enable_blocked;
+  assign enable_req_ready = ~sweeping & row_op_free & ~release_valid & ~pending_valid & ~pick_held & ~discard_wanted & ~enable_blocked;
   assign init_load = enable_req_valid & enable_req_ready;
   assign orphan_load = (orphan_count != 3'd0) & row_op_free & ~init_load;
-  assign issue_allocate = head_valid & head_piece & ~alloc_issued & ~head_timed_out & message_ready
+  assign issue_allocate = head_valid & head_piece & ~alloc_issued & ~head_timed_out & ~head_disabled_early & message_ready
                         & row_op_free & ~init_load & (orphan_count == 3'd0);
 
   always_ff @(posedge clk) begin
@@ -266,11 +307,11 @@ module itag_allocator (
     end else begin
       if (record_push) begin
         queue_valid[queue_tail] <= 1'b1;
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + QUEUE_INDEX'(1);
       end
       if (head_pop) begin
         queue_valid[queue_head] <= 1'b0;
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + QUEUE_INDEX'(1);
       end
       queue_count <= queue_count_next;
       record_ready <= (queue_count_next < 3'(QUEUE_DEPTH));
@@ -284,6 +325,32 @@ module itag_allocator (
     end
     if (piece_clear) begin
       queue_piece[queue_head] <= 1'b0;
+    end
+  end
+
+  // The timed-out and disabled bits of the next head are looked up a cycle
+  // early, so the discard starts from registers. A head that stays keeps its
+  // own timed-out bit with this cycle's mark added and looks its function up
+  // again. A new head is the entry behind the present one, or the record
+  // coming in when there is none, and its bits are looked up before the pop
+  // is known.
+  logic [QUEUE_INDEX-1:0] behind_head;
+  logic [7:0] behind_tag;
+  logic [5:0] behind_function;
+  logic       behind_timed_out;
+
+  assign behind_head = queue_head + QUEUE_INDEX'(1);
+  assign behind_tag = queue_valid[behind_head] ? queue[behind_head].tag : record_tag;
+  assign behind_function = queue_valid[behind_head] ? queue[behind_head].func : record_function;
+  assign behind_timed_out = timed_out[behind_tag] | (mark_accept & (mark_tag == behind_tag));
+
+  always_ff @(posedge clk) begin
+    if (head_valid && !head_pop) begin
+      head_timed_out_early <= head_timed_out;
+      head_disabled_early <= ~func_enable[head.func];
+    end else begin
+      head_timed_out_early <= behind_timed_out;
+      head_disabled_early <= ~func_enable[behind_function];
     end
   end
 
@@ -332,49 +399,135 @@ module itag_allocator (
     end
   end
 
-  // busy map: one clear (release, discard or enable) and one reservation a cycle
-  logic [5:0]        clear_function;
-  logic [31:0]       clear_mask;
-  logic              clear_active;
-  logic [63:0][31:0] clear_term;
+  // busy map port
+  //
+  // One row is written a cycle: a release first, then a waiting or new
+  // reservation, then a discard or an init. A reservation on the row being
+  // written goes in with it, any other waits one cycle in the pending register.
+  // Releases come at most once a frame, so one pending entry is enough.
+  //
+  // After a reset the port clears one row a cycle. No function can be enabled
+  // before the sweep ends, so nothing else uses the port meanwhile, and the
+  // rows need no reset of their own.
+  logic [6:0]  sweep_row;
+  logic        sweeping;
+  logic        write_valid;
+  logic [5:0]  write_function;
+  logic [31:0] write_clear;
+  logic [31:0] write_set;
+  logic        pending_applied;
+  logic        reserve_applied;
+
+  assign sweeping = ~sweep_row[6];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_row <= '0;
+    end else if (sweeping) begin
+      sweep_row <= sweep_row + 7'd1;
+    end
+  end
 
   always_comb begin
-    if (release_valid) begin
-      clear_function = release_function;
-      clear_mask = release_mask;
+    write_valid = 1'b1;
+    write_clear = '0;
+    if (sweeping) begin
+      write_function = sweep_row[5:0];
+      write_clear = '1;
+    end else if (release_valid) begin
+      write_function = release_function;
+      write_clear = release_mask;
+    end else if (pending_valid) begin
+      write_function = pending_function;
+    end else if (pick_held) begin
+      write_function = pick_held_function;
     end else if (discard) begin
-      clear_function = head.func;
-      clear_mask = 32'd1 << head.itag;
+      write_function = head.func;
+      write_clear = 32'd1 << head.itag;
     end else begin
-      clear_function = enable_req_function;
-      clear_mask = '1;
+      write_valid = init_load;
+      write_function = enable_req_function;
+      write_clear = '1;
     end
   end
 
-  assign clear_active = release_valid | discard | init_load;
+  assign pending_applied = pending_valid & ~sweeping & (pending_function == write_function);
+  assign reserve_applied = pick_held & ~sweeping & (pick_held_function == write_function);
 
   always_comb begin
-    for (int slot = 0; slot < FUNCTIONS; slot++) begin
-      clear_term[slot] = (clear_active && (clear_function == 6'(slot))) ? clear_mask : 32'd0;
+    write_set = '0;
+    if (pending_applied) begin
+      write_set = write_set | pending_select;
+    end
+    if (reserve_applied) begin
+      write_set = write_set | reserve_select;
     end
   end
 
-  // A function is shown unavailable in the cycle of its pick and the cycle of
-  // its reservation, so a second pick can't count on the same free ITag.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 1'b0;
+    end else if (pick_held && !reserve_applied) begin
+      pending_valid <= 1'b1;
+    end else if (pending_applied) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_held && !reserve_applied) begin
+      pending_function <= pick_held_function;
+      pending_select <= reserve_select;
+    end
+  end
+
+  // Each row is a 32-bit register behind its own clock gate. The written row
+  // is read, updated once and loaded into its flops, so a bit needs no gate of
+  // its own. The rows hold the free bits, so the kit's inverting flop gives
+  // the busy bit. A flag beside each row tells whether any bit is free.
+  logic [63:0] row_enable;
+  logic [63:0] row_has_free;
+  logic [31:0] write_row;
+  logic [31:0] write_free;
+
+  assign write_row = busy[write_function];
+  assign write_free = ~((write_row & ~write_clear) | write_set);
+
+  for (genvar slot = 0; slot < FUNCTIONS; slot++) begin : g_busy_row
+    logic        row_clock;
+    logic [31:0] free;
+    logic        any_free;
+
+    assign row_enable[slot] = write_valid & (write_function == 6'(slot));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      free <= write_free;
+      any_free <= |write_free;
+    end
+
+    assign busy[slot] = ~free;
+    assign row_has_free[slot] = any_free;
+  end
+
+  // Availability is taken from the registered map alone. A function is held
+  // unavailable from its pick until its reservation is in the map, so two
+  // picks never count on one free ITag.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < FUNCTIONS; slot++) begin
-      if (reset) begin
-        busy[slot] <= '0;
+      if (reset || sweeping) begin
         itag_available[slot] <= 1'b0;
       end else begin
-        if (pick_held && (pick_held_function == 6'(slot))) begin
-          busy[slot] <= (busy[slot] & ~clear_term[slot]) | reserve_onehot;
-        end else begin
-          busy[slot] <= busy[slot] & ~clear_term[slot];
-        end
-        itag_available[slot] <= ~&(busy[slot] & ~clear_term[slot])
+        itag_available[slot] <= row_has_free[slot]
                               & ~(pick_valid & pick_piece & (pick_function == 6'(slot)))
-                              & ~(pick_held & (pick_held_function == 6'(slot)));
+                              & ~(pick_held & (pick_held_function == 6'(slot)))
+                              & ~(pending_valid & (pending_function == 6'(slot)));
       end
     end
   end
@@ -389,22 +542,33 @@ module itag_allocator (
   assign message_pasid_valid = head.pasid_valid;
   assign message_global = head.global_invalidate;
 
-  assign idle = ~|queue_valid & ~row_op_valid & ~alloc_issued & (orphan_count == 3'd0) & ~pick_held;
+  assign idle = ~|queue_valid & ~row_op_valid & ~alloc_issued & (orphan_count == 3'd0) & ~pick_held & ~pending_valid & ~sweeping;
 
   // assertions
+  logic [31:0] head_row;
+
+  assign head_row = busy[head.func] | ((pending_valid && (pending_function == head.func)) ? pending_select : '0);
+
   // no ITag reserved or allocated while busy
-  assert property (@(posedge clk) disable iff (reset) pick_held |-> !reserve_row[reserve_itag]);
-  assert property (@(posedge clk) disable iff (reset) issue_allocate |-> busy[head.func][head.itag]);
-  assert property (@(posedge clk) disable iff (reset) discard |-> busy[head.func][head.itag]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pick_held |-> (reserve_select != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pick_held |-> !reserve_row[reserve_itag]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_allocate |-> head_row[head.itag]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) discard |-> head_row[head.itag]);
 
   // released ITags are free at the end of the release cycle
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     release_valid |=> ((busy[$past(release_function)] & $past(release_mask)) == 32'd0));
 
-  assert property (@(posedge clk) disable iff (reset) record_push |-> (queue_count < 3'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset) record_push && !record_piece |-> record_last);
-  assert property (@(posedge clk) disable iff (reset) orphan_count_next <= 3'(ORPHAN_DEPTH));
-  assert property (@(posedge clk) disable iff (reset) message_valid |-> message_ready);
-  assert property (@(posedge clk) disable iff (reset) row_op_written |-> alloc_issued);
+  // nothing but the sweep uses the busy map port after a reset
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) sweeping |-> !(release_valid || pick_held || discard_wanted));
+
+  // a reservation never waits beside another
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pick_held && !reserve_applied && pending_valid && !pending_applied));
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) record_push |-> (queue_count < 3'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) record_push && !record_piece |-> record_last);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) orphan_count_next <= 3'(ORPHAN_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) message_valid |-> message_ready);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) row_op_written |-> alloc_issued);
 
 endmodule

@@ -18,6 +18,7 @@ module matcher_lane #(
   output logic [ENTRIES-1:0][13:0] entry,
   output logic [ENTRIES-1:0]       freed,
   output logic [ENTRIES-1:0]       pushed,
+  output logic [ENTRIES-1:0]       unpushed,
   output logic [ENTRIES-1:0]       dropped
 );
 
@@ -60,14 +61,17 @@ module matcher_lane #(
   logic [13:0] updated;
   logic        free_now;
   logic        push_now;
+  logic        unpushed_now;
   logic        drop_now;
 
   // A freed entry keeps its tag so that the retirement push can take it
-  // from the row register.
+  // from the row register. A vector bit that pushes nothing is flagged, so
+  // the FIFO room held for it can be given back.
   always_comb begin
     updated = current;
     free_now = 1'b0;
     push_now = 1'b0;
+    unpushed_now = 1'b0;
     drop_now = 1'b0;
     case (kind)
       ROW_COMPLETE: begin
@@ -79,6 +83,7 @@ module matcher_lane #(
         end else if (hit) begin
           updated[13:10] = next_count;
         end
+        unpushed_now = selected & ~push_now;
       end
       ROW_ALLOCATE: begin
         if (selected) begin
@@ -110,10 +115,12 @@ module matcher_lane #(
       if (reset) begin
         freed[index] <= 1'b0;
         pushed[index] <= 1'b0;
+        unpushed[index] <= 1'b0;
         dropped[index] <= 1'b0;
       end else if (load[index]) begin
         freed[index] <= free_now;
         pushed[index] <= push_now;
+        unpushed[index] <= unpushed_now;
         dropped[index] <= drop_now;
       end
     end

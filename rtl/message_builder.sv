@@ -19,6 +19,8 @@ module message_builder (
   output logic          desc_valid,
   input  logic          desc_ready,
   output logic [127:0]  desc_data,
+  output logic [1:0]    held_valid,
+  output logic [11:0]   held_function,
   output logic          idle
 );
 
@@ -90,10 +92,14 @@ module message_builder (
     end
   end
 
+  // functions of the pieces held, for the enable
+  assign held_valid = {skid_valid, desc_valid};
+  assign held_function = {skid_data[DESC_FUNCTION_LSB +: 6], desc_data[DESC_FUNCTION_LSB +: 6]};
+
   assign idle = ~desc_valid & ~skid_valid;
 
   // assertions
-  assert property (@(posedge clk) disable iff (reset) accept |-> !skid_valid);
-  assert property (@(posedge clk) disable iff (reset) bist_active |=> !desc_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> !skid_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) bist_active |=> !desc_valid);
 
 endmodule

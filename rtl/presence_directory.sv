@@ -91,8 +91,6 @@ module presence_directory
 
   // verdict queue
   logic [15:0] verdict_entry [VERDICT_DEPTH];
-  logic [1:0]  verdict_write_pointer;
-  logic [1:0]  verdict_read_pointer;
   logic [2:0]  verdict_count;
   logic        verdict_push;
   logic        verdict_pop;
@@ -182,22 +180,35 @@ module presence_directory
   assign verdict_new = {verdict_new_kind, compare_tag, compare_function};
   assign verdict_valid = verdict_count != 3'd0;
   assign verdict_pop = verdict_valid & verdict_ready;
-  assign {verdict_kind, verdict_tag, verdict_function} = verdict_entry[verdict_read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (verdict_push) begin
-      verdict_entry[verdict_write_pointer] <= verdict_new;
+  // The queue shifts towards entry 0 on a pop, so the verdict port is driven straight from flops and
+  // the enqueue decode in the function queues starts at a register.
+  assign {verdict_kind, verdict_tag, verdict_function} = verdict_entry[0];
+
+  for (genvar slot = 0; slot < VERDICT_DEPTH; slot++) begin : g_verdict
+    logic [15:0] shifted;
+    logic        fill;
+
+    if (slot == VERDICT_DEPTH - 1) begin : g_last
+      assign shifted = verdict_entry[slot];
+    end else begin : g_inner
+      assign shifted = verdict_entry[slot + 1];
+    end
+    assign fill = verdict_push & ((verdict_count - {2'd0, verdict_pop}) == 3'(slot));
+
+    always_ff @(posedge clk) begin
+      if (fill) begin
+        verdict_entry[slot] <= verdict_new;
+      end else if (verdict_pop) begin
+        verdict_entry[slot] <= shifted;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      verdict_write_pointer <= 2'd0;
-      verdict_read_pointer <= 2'd0;
       verdict_count <= 3'd0;
     end else begin
-      verdict_write_pointer <= verdict_write_pointer + {1'b0, verdict_push};
-      verdict_read_pointer <= verdict_read_pointer + {1'b0, verdict_pop};
       verdict_count <= verdict_count + {2'd0, verdict_push} - {2'd0, verdict_pop};
     end
   end
@@ -236,7 +247,7 @@ module presence_directory
   assign idle = ~sweep_busy & ~clear_active & ~compare_valid & ~write_valid & (verdict_count == 3'd0);
 
   // checks
-  verdict_queue_never_overflows : assert property (@(posedge clk) disable iff (reset) verdict_count <= 3'(VERDICT_DEPTH));
-  no_lookup_during_block_write : assert property (@(posedge clk) disable iff (reset) accept |-> ~block_write);
+  verdict_queue_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) verdict_count <= 3'(VERDICT_DEPTH));
+  no_lookup_during_block_write : assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> ~block_write);
 
 endmodule

@@ -52,8 +52,6 @@ module range_splitter
   output logic             idle
 );
 
-  localparam int RECORD_BITS = 100;
-
   // A piece is the last of its command when the pages left are a power of two and the next page
   // is aligned to them. Only the low 32 bits of the page matter because at most 2^32-1 pages are left.
   function automatic logic final_piece(input logic [31:0] page_low, input logic [31:0] left);
@@ -62,22 +60,45 @@ module range_splitter
     final_piece = (left != 32'd0) & ((left & below) == 32'd0) & ((page_low & below) == 32'd0);
   endfunction
 
+  // The piece is the lower of the page's alignment and the highest power of two in the pages left.
+  // A page aligned to 2^31 or more counts as aligned to 2^31, which is never below the pages left.
+  function automatic logic [4:0] piece_size_of(input logic [30:0] page_low, input logic [31:0] left);
+    logic [4:0] alignment;
+    logic [4:0] top;
+    alignment = 5'd31;
+    for (int position = 30; position >= 0; position--) begin
+      if (page_low[position]) begin
+        alignment = 5'(position);
+      end
+    end
+    top = 5'd0;
+    for (int position = 0; position < 32; position++) begin
+      if (left[position]) begin
+        top = 5'(position);
+      end
+    end
+    piece_size_of = (alignment <= top) ? alignment : top;
+  endfunction
+
   // per-function state
   logic [63:0] loaded;
   logic [63:0] last_next;
   logic [63:0] head_timed_out;
 
-  // pick stage
+  // write stage
+  // The pages left less one are kept beside the pages left, so the last flag of the written cursor
+  // is a plain mask test. The pages left are never zero here.
   logic        write_back_valid;
   logic [5:0]  write_back_function;
   logic [51:0] write_back_page;
   logic [31:0] write_back_left;
+  logic [31:0] write_back_below;
   logic [19:0] write_back_pasid;
   logic        write_back_pasid_valid;
   logic        write_back_global;
   logic        write_back_last;
 
-  assign write_back_last = final_piece(write_back_page[31:0], write_back_left);
+  assign write_back_last = ((write_back_left & write_back_below) == 32'd0) & ((write_back_page[31:0] & write_back_below) == 32'd0);
 
   // head load stage
   logic        load_busy;
@@ -88,46 +109,63 @@ module range_splitter
   logic [19:0] load_pasid;
   logic        load_pasid_valid;
   logic        load_global;
+  logic        load_last;
+  logic [4:0]  load_size;
   logic        load_write;
 
   assign load_write = load_busy & (phase == 2'd2);
 
-  // record queue
-  logic [RECORD_BITS-1:0] record_entry [2];
-  logic                   record_write_pointer;
-  logic                   record_read_pointer;
-  logic [1:0]             record_count;
-  logic                   record_push;
-  logic                   record_pop;
-  logic [RECORD_BITS-1:0] record_new;
+  // record to the allocator
+  logic record_push;
+  logic record_pop;
 
-  // arbitration in phase 0
+  // eligibility, registered in every cycle and used in phase 0
+  // Loads are selected in phase 2 and pops fall in phase 1, so the vectors of phase 3 hold in
+  // phase 0. The ITag availability is the one input taken in phase 0 itself, because the allocator
+  // updates it from the reservation of the previous pick only then.
   logic [63:0] loading_function;
   logic [63:0] piece_ready;
   logic [63:0] pop_ready;
+
+  assign loading_function = load_busy ? (64'd1 << load_function) : 64'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      piece_ready <= 64'd0;
+      pop_ready <= 64'd0;
+    end else begin
+      piece_ready <= queue_nonempty & func_enable & loaded & ~head_timed_out;
+      pop_ready <= queue_nonempty & head_timed_out & ~loading_function;
+    end
+  end
+
+  // arbitration in phase 0
+  // A pick needs the record register free by its record push three cycles later, so the record of
+  // the previous pick must leave in this cycle at the latest.
   logic        arbitrate;
   logic [63:0] pick_request;
+  logic        grant_any;
   logic        grant_valid;
   logic [63:0] grant;
   logic [5:0]  grant_index;
   logic [5:0]  previous_pick;
   logic [7:0]  grant_tag;
   logic        grant_timed_out;
+  logic [63:0] last_vector;
   logic        grant_last;
 
-  assign loading_function = load_busy ? (64'd1 << load_function) : 64'd0;
-  assign piece_ready = queue_nonempty & func_enable & itag_available & loaded & ~head_timed_out;
-  assign pop_ready = queue_nonempty & head_timed_out & ~loading_function;
-  assign arbitrate = (phase == 2'd0) & ~bist_active & (record_count != 2'd2);
-  assign pick_request = (piece_ready | pop_ready) & {64{arbitrate}};
+  assign arbitrate = (phase == 2'd0) & ~bist_active & (~record_valid | record_ready);
+  assign pick_request = (piece_ready & itag_available) | pop_ready;
 
   splitter_round_robin u_pick_arbiter (
     .request     (pick_request),
     .previous    (previous_pick),
-    .grant_valid (grant_valid),
+    .grant_valid (grant_any),
     .grant       (grant),
     .grant_index (grant_index)
   );
+
+  assign grant_valid = grant_any & arbitrate;
 
   always_comb begin
     grant_tag = 8'd0;
@@ -138,8 +176,15 @@ module range_splitter
 
   // The previous pick's new cursor is being written in this cycle, so its last flag is taken from
   // the write stage.
-  assign grant_timed_out = |(grant & head_timed_out);
-  assign grant_last = grant_timed_out | ((write_back_valid & (write_back_function == grant_index)) ? write_back_last : |(grant & last_next));
+  always_comb begin
+    last_vector = last_next;
+    if (write_back_valid) begin
+      last_vector[write_back_function] = write_back_last;
+    end
+  end
+
+  assign grant_timed_out = |(grant & pop_ready);
+  assign grant_last = grant_timed_out | (|(grant & last_vector));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -174,7 +219,8 @@ module range_splitter
   logic [19:0] capture_pasid;
   logic        capture_pasid_valid;
   logic        capture_global;
-  // The six spare cursor bits are written as zero and never read.
+  logic [4:0]  capture_size;
+  // The top cursor bit is written as zero and never read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [111:0] cursor_read_word;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -199,53 +245,17 @@ module range_splitter
       capture_pasid <= cursor_read_word[103:84];
       capture_pasid_valid <= cursor_read_word[104];
       capture_global <= cursor_read_word[105];
+      capture_size <= cursor_read_word[110:106];
     end
   end
 
   // piece in phase 3
-  // The piece is the lower of the page's alignment and the highest power of two in the pages left.
-  // A page aligned to 2^31 or more counts as aligned to 2^31, which is never below the pages left.
-  logic [31:0] alignment;
-  logic [31:0] alignment_source;
-  logic [31:0] left_reversed;
-  logic [31:0] left_top_reversed;
-  logic [31:0] left_top;
+  // Its size was found when the cursor was written, so only the additions are left here.
   logic [31:0] piece;
-  logic [4:0]  piece_size;
 
-  assign alignment_source = {1'b1, capture_page[30:0]};
-  assign alignment = alignment_source & (~alignment_source + 32'd1);
-
-  always_comb begin
-    for (int position = 0; position < 32; position++) begin
-      left_reversed[position] = capture_left[31 - position];
-    end
-  end
-
-  assign left_top_reversed = left_reversed & (~left_reversed + 32'd1);
-
-  always_comb begin
-    for (int position = 0; position < 32; position++) begin
-      left_top[position] = left_top_reversed[31 - position];
-    end
-  end
-
-  assign piece = (alignment <= left_top) ? alignment : left_top;
-
-  always_comb begin
-    piece_size = 5'd0;
-    for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      for (int position = 0; position < 32; position++) begin
-        if (((position >> bit_index) & 1) == 1) begin
-          piece_size[bit_index] = piece_size[bit_index] | piece[position];
-        end
-      end
-    end
-  end
+  assign piece = 32'd1 << capture_size;
 
   assign record_push = capture_valid;
-  assign record_new = {pick_piece, pick_last, pick_function, pick_tag, capture_itag, capture_page, piece_size,
-                       capture_pasid, capture_pasid_valid, capture_global};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,18 +265,19 @@ module range_splitter
     end
   end
 
+  // The write stage is used only in the cycle after the cut, so it loads in every cycle.
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      write_back_function <= pick_function;
-      write_back_page <= capture_page + {20'd0, piece};
-      write_back_left <= capture_left - piece;
-      write_back_pasid <= capture_pasid;
-      write_back_pasid_valid <= capture_pasid_valid;
-      write_back_global <= capture_global;
-    end
+    write_back_function <= pick_function;
+    write_back_page <= capture_page + {20'd0, piece};
+    write_back_left <= capture_left - piece;
+    write_back_below <= capture_left + ~piece;
+    write_back_pasid <= capture_pasid;
+    write_back_pasid_valid <= capture_pasid_valid;
+    write_back_global <= capture_global;
   end
 
   // head load: select in phase 2, read in phase 3, capture in phase 0, write in phase 2
+  logic [63:0] load_candidate;
   logic [63:0] load_request;
   logic        load_select;
   logic        load_grant_valid;
@@ -276,7 +287,7 @@ module range_splitter
   logic [7:0]  load_grant_tag;
 
   assign load_select = (phase == 2'd2) & ~bist_active;
-  assign load_request = queue_nonempty & ~loaded & ~head_timed_out & ~loading_function & {64{load_select}};
+  assign load_request = load_candidate & queue_nonempty & ~head_timed_out & {64{load_select}};
 
   splitter_round_robin u_load_arbiter (
     .request     (load_request),
@@ -317,6 +328,10 @@ module range_splitter
       load_pasid_valid <= payload_rdata[CMD_PASID_VALID_BIT];
       load_global <= payload_rdata[CMD_GLOBAL_BIT];
     end
+    if (phase == 2'd1) begin
+      load_last <= final_piece(load_page[31:0], load_left);
+      load_size <= piece_size_of(load_page[30:0], load_left);
+    end
   end
 
   // per-function flags
@@ -337,10 +352,20 @@ module range_splitter
     end
   end
 
+  // Load candidates are registered in phase 1 for the select in phase 2. The pop of phase 1 is
+  // counted in, and the queue state is applied in phase 2.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_candidate <= 64'd0;
+    end else begin
+      load_candidate <= (~loaded | pop_mask) & ~loading_function;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 64; slot++) begin
       if (load_mask[slot]) begin
-        last_next[slot] <= final_piece(load_page[31:0], load_left);
+        last_next[slot] <= load_last;
       end else if (write_back_mask[slot]) begin
         last_next[slot] <= write_back_last;
       end
@@ -376,9 +401,12 @@ module range_splitter
   assign cursor_read = pick_valid & pick_piece;
   assign cursor_write = write_back_valid | load_write;
   assign cursor_address = cursor_read ? pick_function : (write_back_valid ? write_back_function : load_function);
+  logic [4:0]   write_back_size;
+
+  assign write_back_size = piece_size_of(write_back_page[30:0], write_back_left);
   assign cursor_write_word = write_back_valid
-      ? {6'd0, write_back_global, write_back_pasid_valid, write_back_pasid, write_back_left, write_back_page}
-      : {6'd0, load_global, load_pasid_valid, load_pasid, load_left, load_page};
+      ? {1'b0, write_back_size, write_back_global, write_back_pasid_valid, write_back_pasid, write_back_left, write_back_page}
+      : {1'b0, load_size, load_global, load_pasid_valid, load_pasid, load_left, load_page};
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_cursor
     assign cursor_ce[macro] = cursor_read | cursor_write;
@@ -393,43 +421,44 @@ module range_splitter
   assign payload_addr = take_valid ? take_tag : load_tag;
   assign payload_wdata = take_word;
 
-  // record queue to the allocator
-  assign record_valid = record_count != 2'd0;
+  // record to the allocator
+  // The pick and capture registers hold until the next pick, which waits for the record to leave.
   assign record_pop = record_valid & record_ready;
-  assign {record_piece, record_last, record_function, record_tag, record_itag, record_page, record_size,
-          record_pasid, record_pasid_valid, record_global} = record_entry[record_read_pointer];
-
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      record_entry[record_write_pointer] <= record_new;
-    end
-  end
+  assign record_piece = pick_piece;
+  assign record_last = pick_last;
+  assign record_function = pick_function;
+  assign record_tag = pick_tag;
+  assign record_itag = capture_itag;
+  assign record_page = capture_page;
+  assign record_size = capture_size;
+  assign record_pasid = capture_pasid;
+  assign record_pasid_valid = capture_pasid_valid;
+  assign record_global = capture_global;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      record_write_pointer <= 1'b0;
-      record_read_pointer <= 1'b0;
-      record_count <= 2'd0;
-    end else begin
-      record_write_pointer <= record_write_pointer ^ record_push;
-      record_read_pointer <= record_read_pointer ^ record_pop;
-      record_count <= record_count + {1'b0, record_push} - {1'b0, record_pop};
+      record_valid <= 1'b0;
+    end else if (record_push) begin
+      record_valid <= 1'b1;
+    end else if (record_pop) begin
+      record_valid <= 1'b0;
     end
   end
 
-  assign idle = ~(|queue_nonempty) & ~pick_valid & ~read_valid & ~capture_valid & ~write_back_valid & ~load_busy & (record_count == 2'd0);
+  assign idle = ~(|queue_nonempty) & ~pick_valid & ~read_valid & ~capture_valid & ~write_back_valid & ~load_busy & ~record_valid;
 
   // checks
   logic [31:0] piece_below;
 
   assign piece_below = piece - 32'd1;
 
-  payload_write_not_in_phase_3 : assert property (@(posedge clk) disable iff (reset) take_valid |-> phase != 2'd3);
-  one_cursor_access : assert property (@(posedge clk) disable iff (reset) $onehot0({cursor_read, write_back_valid, load_write}));
-  piece_aligned : assert property (@(posedge clk) disable iff (reset)
+  payload_write_not_in_phase_3 : assert property (@(posedge clk) disable iff (reset !== 1'b0) take_valid |-> phase != 2'd3);
+  one_cursor_access : assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({cursor_read, write_back_valid, load_write}));
+  piece_aligned : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (capture_valid & pick_piece) |-> ((capture_page[31:0] & piece_below) == 32'd0) && (piece <= capture_left));
-  last_piece_takes_all : assert property (@(posedge clk) disable iff (reset)
+  last_piece_takes_all : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (capture_valid & pick_piece) |-> (pick_last == (piece == capture_left)));
-  record_queue_never_overflows : assert property (@(posedge clk) disable iff (reset) record_count <= 2'd2);
+  record_register_free_at_push : assert property (@(posedge clk) disable iff (reset !== 1'b0) record_push |-> ~record_valid);
+  piece_from_eligible_function : assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_valid & ~grant_timed_out |-> |(grant & itag_available & queue_nonempty));
 
 endmodule

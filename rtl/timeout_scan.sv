@@ -2,8 +2,9 @@
 // Each take writes the command's function and the current tick to its tag's word. In phase 3 the
 // scan reads the word of one tag, so all 256 tags are visited once a tick (1024 cycles), and a live
 // command that is too old or whose function is disabled is offered to the allocator as a mark.
-// A take of the same tag right after the read cancels the mark, because the word read belongs to
-// the tag's previous command. Later takes need no check, since a taken tag was not live before.
+// A take of the same tag in the two cycles after the read cancels the mark, because the word read
+// belongs to the tag's previous command. Later takes need no check, since a taken tag was not live
+// before.
 module timeout_scan
   import ia_pkg::*;
 (
@@ -76,15 +77,32 @@ module timeout_scan
     end
   end
 
-  // age test in phase 0
+  // The read word is registered in phase 0 and tested in phase 1, which keeps the macro output off
+  // the age compare. A take of the tag in either cycle cancels the mark.
+  logic        word_valid;
+  logic [29:0] word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= read_valid & ~(take_valid & (take_tag == read_tag));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= ram_rdata[29:0];
+  end
+
+  // age test in phase 1
   logic [5:0]  read_function;
   logic [23:0] read_stamp;
   logic [23:0] age;
   logic        expired;
   logic        retaken;
 
-  assign read_function = ram_rdata[5:0];
-  assign read_stamp = ram_rdata[29:6];
+  assign read_function = word[5:0];
+  assign read_stamp = word[29:6];
   assign age = now - read_stamp;
   assign expired = (age > timeout_ticks) | ~func_enable[read_function];
   assign retaken = take_valid & (take_tag == read_tag);
@@ -100,7 +118,7 @@ module timeout_scan
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
-    end else if (read_valid) begin
+    end else if (word_valid) begin
       candidate_valid <= expired & ~retaken;
     end else if (cancel) begin
       candidate_valid <= 1'b0;
@@ -108,7 +126,7 @@ module timeout_scan
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (word_valid) begin
       mark_tag <= read_tag;
       mark_function <= read_function;
     end
@@ -121,7 +139,7 @@ module timeout_scan
   assign ram_wdata = {2'd0, now, take_function};
 
   // checks
-  state_write_not_in_phase_3 : assert property (@(posedge clk) disable iff (reset) take_valid |-> phase != 2'd3);
-  mark_of_live_command : assert property (@(posedge clk) disable iff (reset) mark_valid |-> tag_live[mark_tag] & ~timed_out[mark_tag]);
+  state_write_not_in_phase_3 : assert property (@(posedge clk) disable iff (reset !== 1'b0) take_valid |-> phase != 2'd3);
+  mark_of_live_command : assert property (@(posedge clk) disable iff (reset !== 1'b0) mark_valid |-> tag_live[mark_tag] & ~timed_out[mark_tag]);
 
 endmodule
