@@ -406,10 +406,13 @@ never taken.
 
 The timeout scan writes function and timestamp into the command state at the
 take. A tick is 1,024 cycles and the timestamp has 24 bits. In every phase 3
-the scan reads the word of its pointer and registers it, and two cycles after
-the read it marks the tag when it is live, not yet marked, and either older
-than TIMEOUT ticks or of a disabled function. A take of the same tag in between
-cancels the mark. Every
+the scan reads the word of its pointer and registers it, computes the age in
+the next cycle and registers it, and three cycles after the read it marks the
+tag when it is live, not yet marked, and either older than TIMEOUT ticks or of
+a disabled function. A take of the same tag in between cancels the mark. A word
+that reaches the test while an earlier mark still waits for the allocator is
+dropped and the pointer goes back to its tag, so the scan reads a tag every
+frame and loses only the frames in which a mark waits. Every
 tag is visited once a tick, so a command is marked after more than TIMEOUT and
 at most TIMEOUT + 2 ticks.
 

@@ -46,9 +46,11 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     incr fanout
     set inst [$iterm getInst]
-    if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SE"} {
       incr scan_enable_loads
-    } else {
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      # Only the tree's own buffers and inverters are followed; clock gates end it.
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
       }

@@ -50,14 +50,19 @@ module timeout_scan
   end
 
   // scan read in phase 3
-  // While a mark waits for the allocator the pointer stays, so the waiting tag is the next one read.
+  // A word that reaches the test while an earlier mark still waits for the allocator is dropped and
+  // the pointer goes back to its tag, so that tag is read again in the next frame.
   logic       candidate_valid;
   logic [7:0] scan_pointer;
   logic       scan_read;
   logic       read_valid;
   logic [7:0] read_tag;
+  logic       age_valid;
+  logic       cancel;
+  logic       rewind;
 
-  assign scan_read = (phase == 2'd3) & ~bist_active & ~candidate_valid;
+  assign scan_read = (phase == 2'd3) & ~bist_active;
+  assign rewind = age_valid & candidate_valid & ~cancel;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -67,6 +72,8 @@ module timeout_scan
       read_valid <= scan_read;
       if (scan_read) begin
         scan_pointer <= scan_pointer + 8'd1;
+      end else if (rewind) begin
+        scan_pointer <= read_tag;
       end
     end
   end
@@ -77,8 +84,8 @@ module timeout_scan
     end
   end
 
-  // The read word is registered in phase 0 and tested in phase 1, which keeps the macro output off
-  // the age compare. A take of the tag in either cycle cancels the mark.
+  // The read word is registered in phase 0, which keeps the macro output off the age compare. A
+  // take of the tag in any cycle up to the test cancels the mark.
   logic        word_valid;
   logic [29:0] word;
 
@@ -94,22 +101,37 @@ module timeout_scan
     word <= ram_rdata[29:0];
   end
 
-  // age test in phase 1
+  // age in phase 1, registered, and tested in phase 2
+  // The subtraction and the compare are a cycle apart, since together they did not fit the period.
   logic [5:0]  read_function;
   logic [23:0] read_stamp;
   logic [23:0] age;
+  logic        age_enabled;
   logic        expired;
   logic        retaken;
 
   assign read_function = word[5:0];
   assign read_stamp = word[29:6];
-  assign age = now - read_stamp;
-  assign expired = (age > timeout_ticks) | ~func_enable[read_function];
   assign retaken = take_valid & (take_tag == read_tag);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      age_valid <= 1'b0;
+    end else begin
+      age_valid <= word_valid & ~retaken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    age <= now - read_stamp;
+    age_enabled <= func_enable[read_function];
+  end
+
+  assign expired = (age > timeout_ticks) | ~age_enabled;
 
   // mark
   logic still_markable;
-  logic cancel;
+  logic load;
 
   assign still_markable = tag_live[mark_tag] & ~timed_out[mark_tag];
   assign mark_valid = candidate_valid & still_markable & ~bist_active;
@@ -118,17 +140,27 @@ module timeout_scan
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
-    end else if (word_valid) begin
+    end else if (load) begin
       candidate_valid <= expired & ~retaken;
     end else if (cancel) begin
       candidate_valid <= 1'b0;
     end
   end
 
+  logic [5:0] age_function;
+
   always_ff @(posedge clk) begin
     if (word_valid) begin
+      age_function <= read_function;
+    end
+  end
+
+  assign load = age_valid & (~candidate_valid | cancel);
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       mark_tag <= read_tag;
-      mark_function <= read_function;
+      mark_function <= age_function;
     end
   end
 
