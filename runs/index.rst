@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing before the clock tree
+is at the slow corner with ideal clocks and placement-estimated wires.
+
+========== ========= ===================== ========== ======= ====== ======== ===== =================
+run        commit    stage reached         WNS (ps)   TNS     hold   overflow DRC   area (um2)
+========== ========= ===================== ========== ======= ====== ======== ===== =================
+place-1    pre-RTL   detailed placement    -71        -229    n/a    0.0985   n/a   20,811 synthesis
+place-2    58263aa   detailed placement    +36.3      0       -3.6   n/a      n/a   22,424 placed
+place-3    212384a   detailed placement    +2.6       0       -8.5   n/a      n/a   21,410 placed
+========== ========= ===================== ========== ======= ====== ======== ===== =================
+
+The bench, mutant and model runs are in the records below.
+
+.. toctree::
+
+   place-1
+   place-2
+   place-3
+   bench-1
+   mutants-1
