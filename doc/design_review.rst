@@ -192,3 +192,41 @@ Second review
      - The ``shift`` constraints leave ``scan_en`` free and time those
        crossings as ordinary ``clk`` paths without exceptions.
      - the ``shift`` mode of the timing sign-off, at both corners
+
+Found by the bench
+------------------
+
+Two faults were found by directed tests written from the interface
+specification, after the review. Both are fixed in the RTL, and the rule each
+one settled is in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A function was disabled while one of its commands was live and enabled
+       again before the timeout scan reached that command's tag. The scan then
+       read the function as enabled, the enable had cleared the command's
+       ITags, and the command stayed live until its full timeout.
+     - serious
+     - The timeout scan keeps a disable for a whole pass after it, even across
+       a new enable, and while any tag is live an enable that follows a
+       disable waits for that pass.
+     - ``test=timeouts``: a two-piece command with its descriptor waiting,
+       disable, enable and a new command (C1 in the bench)
+   * - B2
+     - A BIST start was decided in the same cycle, or one cycle before, that a
+       port took a command, and BIST then overwrote the macros that held it,
+       so the command never completed.
+     - serious
+     - STATUS.idle counts an offer at any input port, so such a start is
+       refused, and the ports close in the cycle after an accepted start,
+       one cycle ahead of the controller's active register.
+     - ``test=bist`` and ``test=bist`` with a fault: commands offered at
+       each offset around the start write

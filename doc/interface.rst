@@ -315,12 +315,19 @@ Function disabled in mid-traffic
   From the write on, the function's completions are dropped and counted, no new
   piece of it is picked, and new commands for it end with error. Pieces that
   were picked before the write may still be sent. Its live commands
-  are marked timed out within two ticks and complete as timed out.
+  are marked timed out within two ticks and complete as timed out. This
+  holds even if the function is enabled again in between: while any tag
+  is live, an enable that follows a disable waits until the timeout scan
+  has made a whole pass after the disable (at most two ticks), and bit 17
+  reads 1 meanwhile.
 
 BIST start while busy
   A start written while STATUS.idle is 0, or while BIST runs, is refused:
   STATUS bit 4 is set and nothing else happens. The next accepted start clears
-  it.
+  it. A command, snoop or completion offered at a port in the cycle that the
+  start is decided makes STATUS.idle 0, so the start is refused and the offer
+  is taken as usual. After an accepted start no port takes anything until BIST
+  has ended.
 
 Two commands with one tag
   The second is rejected with an error while the first is live. A command with

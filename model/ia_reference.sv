@@ -139,6 +139,7 @@ package ia_reference;
     longint disable_stall;
     bit completed;
     bit overdue_reported;
+    bit may_error;
     bit [1:0] status;
 
     function new();
@@ -153,6 +154,7 @@ package ia_reference;
       disable_stall = 0;
       completed = 0;
       overdue_reported = 0;
+      may_error = 0;
       status = STATUS_DONE;
     endfunction
 
@@ -182,6 +184,8 @@ package ia_reference;
     bit [15:0] rid[FUNCTIONS];
     longint enable_cycle[FUNCTIONS];
     longint disable_end[FUNCTIONS];
+    longint enable_begin[FUNCTIONS];
+    bit enabling[FUNCTIONS];
     longint timeout_activity[FUNCTIONS];
 
     // registers
@@ -224,6 +228,7 @@ package ia_reference;
 
     function new();
       errors = 0;
+      deadlines_paused = 0;
       max_reports = 40;
       lowest_free_window = 48;
       last_stall_cycle = -1000000;
@@ -263,11 +268,48 @@ package ia_reference;
       reinitialize();
     endfunction
 
+    // BIST: commands still in flight keep waiting for their completion, whose deadlines stop
+    // until the ports are back.
+    bit deadlines_paused;
+
+    function void bist_started();
+      ia_command kept[TAGS];
+      longint kept_error[TAGS][$];
+      for (int t = 0; t < TAGS; t++) begin
+        kept[t] = live[t];
+        kept_error[t] = error_take[t];
+      end
+      reinitialize();
+      for (int t = 0; t < TAGS; t++) begin
+        live[t] = kept[t];
+        error_take[t] = kept_error[t];
+        foreach (error_take[t][i])
+          error_stall[t].push_back(stall);
+      end
+      deadlines_paused = 1;
+    endfunction
+
+    function void bist_ended();
+      for (int t = 0; t < TAGS; t++) begin
+        foreach (error_take[t][i]) begin
+          error_take[t][i] = cycle;
+          error_stall[t][i] = stall;
+        end
+        if (live[t] != null) begin
+          live[t].take_cycle = cycle;
+          live[t].take_stall = stall;
+        end
+      end
+      deadlines_paused = 0;
+    endfunction
+
     function void reinitialize();
       for (int f = 0; f < FUNCTIONS; f++) begin
         state[f] = FUNCTION_DISABLED;
         enable_cycle[f] = cycle;
         disable_end[f] = cycle;
+        enable_begin[f] = cycle;
+        enabling[f] = 0;
         timeout_activity[f] = cycle;
         present[f] = '1;
         unsure[f] = '0;
@@ -345,18 +387,33 @@ package ia_reference;
           end
     endfunction
 
+    // An enable whose end the bench does not wait for: commands taken meanwhile may end with
+    // error or go on, and completions for its requester ID may be dropped either way.
+    function void function_enable_begin(int f);
+      state[f] = FUNCTION_CHANGING;
+      enabling[f] = 1;
+      enable_begin[f] = cycle;
+    endfunction
+
     function void function_disabled(int f, bit [15:0] value_rid);
       state[f] = FUNCTION_DISABLED;
+      enabling[f] = 0;
       rid[f] = value_rid;
       disable_end[f] = cycle;
     endfunction
 
     // Enable clears every ITag of the function, so devices must hold none of them.
+    // Descriptors offered after the enable write began belong to pieces that the enable left alone.
     function void function_enabled(int f, bit [15:0] value_rid);
+      if (!enabling[f])
+        enable_begin[f] = cycle;
       state[f] = FUNCTION_ENABLED;
       rid[f] = value_rid;
       enable_cycle[f] = cycle;
+      enabling[f] = 0;
       for (int i = 0; i < ITAGS; i++) begin
+        if (itag_busy[f][i] && itag_offer_cycle[f][i] >= enable_begin[f])
+          continue;
         itag_busy[f][i] = 0;
         itag_count[f][i] = 0;
         itag_command[f][i] = null;
@@ -442,11 +499,12 @@ package ia_reference;
       c.mark_latest = cycle + (longint'(timeout_high) + 2) * TICK + 64;
       taken_commands++;
 
-      if (state[c.func] == FUNCTION_CHANGING)
+      if (state[c.func] == FUNCTION_CHANGING && !enabling[c.func])
         fail($sformatf("bench: command for function %0d taken while its enable bit changes", c.func));
 
-      reject = state[c.func] != FUNCTION_ENABLED || live[c.tag] != null || c.count == 0 ||
+      reject = (state[c.func] != FUNCTION_ENABLED && !enabling[c.func]) || live[c.tag] != null || c.count == 0 ||
                c.page + c.count > PAGE_LIMIT;
+      c.may_error = state[c.func] == FUNCTION_CHANGING;
       if (reject) begin
         error_take[c.tag].push_back(cycle);
         error_stall[c.tag].push_back(stall);
@@ -586,11 +644,16 @@ package ia_reference;
         end
     endfunction
 
-    function int lookup_function(bit [15:0] completion_rid, output bit sure);
+    function int lookup_function(bit [15:0] completion_rid, output bit sure, output int enabling_function);
       sure = 1;
+      enabling_function = -1;
       for (int f = 0; f < FUNCTIONS; f++) begin
-        if (state[f] == FUNCTION_CHANGING && rid[f] == completion_rid)
-          sure = 0;
+        if (state[f] == FUNCTION_CHANGING && rid[f] == completion_rid) begin
+          if (enabling[f] && enabling_function < 0)
+            enabling_function = f;
+          else
+            sure = 0;
+        end
         if (state[f] == FUNCTION_ENABLED && rid[f] == completion_rid)
           return f;
       end
@@ -601,11 +664,28 @@ package ia_reference;
       int f;
       int need;
       bit sure;
+      int enabling_function;
       ia_command c;
       root_completions++;
-      f = lookup_function(word[15:0], sure);
+      f = lookup_function(word[15:0], sure, enabling_function);
       if (!sure)
         fail($sformatf("bench: completion for rid 0x%04h while a function with that rid changes", word[15:0]));
+      // Pieces sent beside the enable are old ones; their completions count for nothing, and the
+      // device no longer holds their ITags.
+      if (f < 0 && enabling_function >= 0) begin
+        for (int i = 0; i < ITAGS; i++)
+          if (word[16 + i] && itag_busy[enabling_function][i] &&
+              itag_offer_cycle[enabling_function][i] >= enable_begin[enabling_function]) begin
+            itag_busy[enabling_function][i] = 0;
+            itag_command[enabling_function][i] = null;
+            itag_free_cycle[enabling_function][i] = cycle;
+          end
+        drop_completion(0);
+        for (int i = 0; i < ITAGS; i++)
+          if (word[16 + i])
+            drop_bit(0);
+        return;
+      end
       if (f < 0) begin
         drop_completion(1);
         return;
@@ -690,6 +770,21 @@ package ia_reference;
       if (word[31:10] != 0)
         fail($sformatf("completion bits 31:10 not zero: 0x%08h", word));
 
+      if (status == STATUS_ERROR && error_take[tag].size() == 0 && live[tag] != null && live[tag].may_error &&
+          live[tag].sent == 0) begin
+        c = live[tag];
+        for (int i = 0; i < queue[c.func].size(); i++)
+          if (queue[c.func][i] == c) begin
+            queue[c.func].delete(i);
+            break;
+          end
+        if (cycle - c.take_cycle > longest_quick_wait)
+          longest_quick_wait = cycle - c.take_cycle;
+        c.completed = 1;
+        c.status = status;
+        live[tag] = null;
+        return;
+      end
       if (status == STATUS_ERROR && error_take[tag].size() != 0) begin
         if (cycle - error_take[tag][0] > longest_quick_wait)
           longest_quick_wait = cycle - error_take[tag][0];
@@ -743,6 +838,8 @@ package ia_reference;
       ia_command c;
       longint bound;
       longint since;
+      if (deadlines_paused)
+        return;
       for (int t = 0; t < TAGS; t++) begin
         for (int i = 0; i < error_take[t].size(); i++)
           if (cycle - error_take[t][i] - (stall - error_stall[t][i]) > 200) begin

@@ -10,6 +10,7 @@ module bist_controller (
   output logic        done,
   output logic        reinit,
   output logic        active,
+  output logic        ports_closed,
   output logic [13:0] select,
   output logic        ram_ce,
   output logic        ram_we,
@@ -139,6 +140,10 @@ module bist_controller (
   // The mbist mode's case analysis is set on the active register, so busy must not be a second
   // flop that synthesis could merge with it.
   assign busy = active;
+
+  // The ports close in the cycle after the start is decided, one cycle ahead of the active register,
+  // so that nothing is taken in the cycle between the decision and the march.
+  assign ports_closed = active | start;
 
   always_ff @(posedge clk) begin
     ram_we <= op_write;

@@ -104,6 +104,8 @@ module invalidation_agent #(
   logic          bist_done;
   logic [13:0]   bist_fail;
   logic          agent_idle;
+  logic          port_offered;
+  logic [63:0]   disable_settling;
   logic          sweep_busy;
   logic          drop_completion;
   logic [5:0]    drop_bits;
@@ -157,6 +159,8 @@ module invalidation_agent #(
     .enable_done_function (enable_done_function),
     .soft_reset           (soft_reset),
     .agent_idle           (agent_idle),
+    .port_offered         (port_offered),
+    .disable_settling     (disable_settling),
     .sweep_busy           (sweep_busy),
     .drop_completion      (drop_completion),
     .drop_bits            (drop_bits),
@@ -168,6 +172,10 @@ module invalidation_agent #(
 
   // BIST controller and the bus to the collars
   logic          bist_active;
+  // The active register itself is read only by the mbist mode's case analysis.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic          bist_running;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0]   bist_select;
   logic          bist_ce;
   logic          bist_we;
@@ -183,7 +191,8 @@ module invalidation_agent #(
     .busy         (bist_busy),
     .done         (bist_done),
     .reinit       (soft_reset),
-    .active       (bist_active),
+    .active       (bist_running),
+    .ports_closed (bist_active),
     .select       (bist_select),
     .ram_ce       (bist_ce),
     .ram_we       (bist_we),
@@ -712,27 +721,30 @@ module invalidation_agent #(
   );
 
   timeout_scan u_timeout_scan (
-    .clk            (clk),
-    .reset          (core_reset),
-    .phase          (phase),
-    .bist_active    (bist_active),
-    .timeout_ticks  (timeout_ticks),
-    .func_enable    (func_enable),
-    .take_valid     (take_valid),
-    .take_tag       (take_tag),
-    .take_function  (take_function),
-    .tag_live       (tag_live),
-    .timed_out      (timed_out),
-    .mark_valid     (mark_valid),
-    .mark_ready     (mark_ready),
-    .mark_tag       (mark_tag),
-    .mark_function  (mark_function),
-    .ram_ce         (state_ce),
-    .ram_we         (state_we),
-    .ram_addr       (state_addr),
-    .ram_wdata      (state_wdata),
-    .ram_rdata      (state_rdata)
+    .clk             (clk),
+    .reset           (core_reset),
+    .phase           (phase),
+    .bist_active     (bist_active),
+    .timeout_ticks   (timeout_ticks),
+    .func_enable     (func_enable),
+    .disable_settling(disable_settling),
+    .take_valid      (take_valid),
+    .take_tag        (take_tag),
+    .take_function   (take_function),
+    .tag_live        (tag_live),
+    .timed_out       (timed_out),
+    .mark_valid      (mark_valid),
+    .mark_ready      (mark_ready),
+    .mark_tag        (mark_tag),
+    .mark_function   (mark_function),
+    .ram_ce          (state_ce),
+    .ram_we          (state_we),
+    .ram_addr        (state_addr),
+    .ram_wdata       (state_wdata),
+    .ram_rdata       (state_rdata)
   );
+
+  assign port_offered = iommu_cmd_valid | iommu_snoop_valid | rp_cpl_valid;
 
   assign agent_idle = intake_idle & directory_idle & splitter_idle & allocator_idle & builder_idle & matcher_idle & retirement_idle;
 

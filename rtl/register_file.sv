@@ -31,6 +31,8 @@ module register_file (
 
   input  logic          soft_reset,
   input  logic          agent_idle,
+  input  logic          port_offered,
+  input  logic [63:0]   disable_settling,
   input  logic          sweep_busy,
   input  logic          drop_completion,
   input  logic [5:0]    drop_bits,
@@ -86,7 +88,9 @@ module register_file (
   end
 
   // read
-  assign status_idle = agent_idle && !sweep_busy && (pending == '0) && !dir_clear_valid;
+  // A command, snoop or completion offered at a port counts as work, so a BIST start is refused in the
+  // cycle that could also take it.
+  assign status_idle = agent_idle && !port_offered && !sweep_busy && (pending == '0) && !dir_clear_valid;
 
   always_comb begin
     read_value = '0;
@@ -234,7 +238,9 @@ module register_file (
   assign func_enable = enabled;
 
   // enable requests to the allocator, lowest function first
-  assign needed = pending & ~requested;
+  // An enable that follows a disable waits until the timeout scan has visited every tag with the
+  // function seen as disabled, so that commands live across the disable are marked timed out.
+  assign needed = pending & ~requested & ~disable_settling;
 
   always_comb begin
     needed_first = '0;

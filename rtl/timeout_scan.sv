@@ -14,6 +14,7 @@ module timeout_scan
   input  logic         bist_active,
   input  logic [23:0]  timeout_ticks,
   input  logic [63:0]  func_enable,
+  output logic [63:0]  disable_settling,
   input  logic         take_valid,
   input  logic [7:0]   take_tag,
   input  logic [5:0]   take_function,
@@ -124,7 +125,43 @@ module timeout_scan
 
   always_ff @(posedge clk) begin
     age <= now - read_stamp;
-    age_enabled <= func_enable[read_function];
+    age_enabled <= func_enable[read_function] & ~disable_settling[read_function];
+  end
+
+  // disables seen by a whole pass
+  // A function disabled while commands are live stays disabled for the test until a whole pass of the
+  // scan has ended after the disable, even if it is enabled again meanwhile. Tags are tested in order,
+  // each once a pass, so a pass ends when the test of tag 255 is not rewound. With no tag live there
+  // is nothing left to mark, and no command of a disabled function can be taken, so the flags clear.
+  logic [63:0] enable_before;
+  logic [63:0] disabled_this_pass;
+  logic [63:0] disabled_last_pass;
+  logic [63:0] falling;
+  logic        pass_end;
+  logic        none_live;
+
+  assign falling = enable_before & ~func_enable;
+  assign pass_end = age_valid & ~rewind & (read_tag == 8'hff);
+  assign none_live = (tag_live == '0);
+  assign disable_settling = disabled_this_pass | disabled_last_pass;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_before <= '0;
+      disabled_this_pass <= '0;
+      disabled_last_pass <= '0;
+    end else begin
+      enable_before <= func_enable;
+      if (none_live) begin
+        disabled_this_pass <= '0;
+        disabled_last_pass <= '0;
+      end else if (pass_end) begin
+        disabled_last_pass <= disabled_this_pass;
+        disabled_this_pass <= falling;
+      end else begin
+        disabled_this_pass <= disabled_this_pass | falling;
+      end
+    end
   end
 
   assign expired = (age > timeout_ticks) | ~age_enabled;

@@ -63,3 +63,9 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Coverage
+[[coverage.exclude]]
+module = "completion_matcher"
+text = ["default: begin"]
+reason = "with 32 match lanes the full-row schedule selects the slot, operation A or operation B in every position and never falls through to idle"

@@ -166,6 +166,7 @@ module invalidation_agent_tb;
     int count;
     int left;
     bit hold;
+    bit [127:0] word;
   } request_t;
 
   request_t requests[$];
@@ -280,6 +281,12 @@ module invalidation_agent_tb;
     request.func = word[21:16];
     request.rid = word[15:0];
     request.itag = word[26:22];
+    request.word = word;
+    // C1: one (function, ITag) is never out twice
+    foreach (requests[i])
+      if (requests[i].func == request.func && requests[i].itag == request.itag)
+        fail($sformatf("two outstanding descriptors with function %0d ITag %0d: %s", request.func, request.itag,
+                       model.descriptor_text(word)));
     request.count = device_count[request.func];
     request.left = request.count;
     request.hold = device_mode[request.func] == DEVICE_HOLD;
@@ -385,6 +392,10 @@ module invalidation_agent_tb;
       if ($isunknown({iommu_cmd_ready, iommu_snoop_ready, iommu_cpl_valid, rp_desc_valid, rp_cpl_ready}))
         fail($sformatf("unknown control output: cmd_ready %b snoop_ready %b cpl_valid %b desc_valid %b rp_cpl_ready %b",
                        iommu_cmd_ready, iommu_snoop_ready, iommu_cpl_valid, rp_desc_valid, rp_cpl_ready));
+      if (iommu_cpl_valid === 1'b1 && $isunknown(iommu_cpl_data))
+        fail($sformatf("unknown iommu_cpl_data while valid: %h", iommu_cpl_data));
+      if (rp_desc_valid === 1'b1 && $isunknown(rp_desc_data))
+        fail($sformatf("unknown rp_desc_data while valid: %h", rp_desc_data));
       if (ports_quiet_now() && {iommu_cmd_ready, iommu_snoop_ready, iommu_cpl_valid, rp_desc_valid,
                                 rp_cpl_ready} !== 5'b00000) begin
         if (!quiet_reported)
@@ -544,6 +555,25 @@ module invalidation_agent_tb;
 
   // -------------------------------------------------------------------------------------------
   // register port
+
+  // reg_ack is known from the fourth cfg_clk edge of the first register port reset on
+  int cfg_reset_edges;
+
+  initial begin : cfg_domain
+    cfg_reset_edges = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_rst_n === 1'b0 && cfg_reset_edges < 4)
+        cfg_reset_edges++;
+      #1;
+      if (cfg_reset_edges >= 4) begin
+        if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+          fail($sformatf("reg_ack unknown: %b", reg_ack));
+        else if (reg_ack === 1'b1 && $isunknown(reg_rdata))
+          fail($sformatf("reg_rdata unknown while reg_ack is high: %h", reg_rdata));
+      end
+    end
+  end
 
   bit reg_lock;
   longint reg_issue_cycle;
@@ -826,6 +856,8 @@ module invalidation_agent_tb;
     ticks(5);
     checking = 1'b1;
     ticks(20);
+    while (cfg_reset_edges < 4)
+      tick();
     cfg_rst_n = 1'b1;
     ticks(10);
     rst_n = 1'b1;

@@ -366,6 +366,9 @@
     device_release(9);
     wait_quiet(4000, "ITag reuse");
 
+    head_loads_take_turns();
+    pieces_on_every_function();
+
     // random traffic over every function in use
     traffic_on = 1'b1;
     fork
@@ -375,6 +378,66 @@
     traffic_on = 1'b0;
     wait_quiet(8000, "ranges traffic");
     check_drop_count("ranges");
+  endtask
+
+  // Three functions stream one-page commands, so each needs a head load for every piece and the
+  // loads alone keep the descriptor port busy. A command to a fourth function, of a higher slot,
+  // must still get its turn within a few descriptors.
+  task automatic head_loads_take_turns();
+    int tag;
+    int streamed;
+    longint probe_count;
+    longint waited;
+    bit seen;
+
+    streamed = 0;
+    seen = 1'b0;
+    probe_count = -1;
+    fork
+      while (streamed < 240) begin
+        if (command_queue.size() < 6) begin
+          tag = free_tag();
+          if (tag >= 0 && tag != 8'h9f) begin
+            push_command(8'(tag), streamed % 3, 20'(streamed), 1'b1, 1'b0, 64'h5_0000 + streamed, 1);
+            streamed++;
+          end
+        end
+        tick();
+      end
+    join_none
+    while (streamed < 60)
+      tick();
+    push_command(8'h9f, 9, 20'h9f, 1'b1, 1'b0, 64'h9f00, 1);
+    while (model.live[8'h9f] == null)
+      tick();
+    probe_count = descriptor_count;
+    while (!seen && descriptor_count < probe_count + 200) begin
+      tick();
+      if (last_descriptor[21:16] == 6'd9 && descriptor_count > probe_count)
+        seen = 1'b1;
+    end
+    waited = descriptor_count - probe_count - 1;
+    $display("[%0d] head loads: the higher function waited %0d descriptors of three streaming functions", cycle, waited);
+    if (!seen || waited > 12)
+      fail($sformatf("head loads: a command of function 9 waited %0d descriptors behind three streaming functions", waited));
+    while (streamed < 240)
+      tick();
+    wait_quiet(4000, "head loads take turns");
+  endtask
+
+  // One command of several pieces on every function, all at once, so each function is picked
+  // again only after the others and its next-piece state is read back from its own slot.
+  task automatic pieces_on_every_function();
+    for (int f = 10; f < FUNCTIONS; f++)
+      enable_function(f);
+    for (int round = 0; round < 2; round++) begin
+      for (int f = 0; f < FUNCTIONS; f++)
+        push_command(8'(round * 64 + f), f, 20'(f), 1'b1, 1'b0, round == 0 ? 64'h1 : 64'h3 + 64'h100 * f,
+                     round == 0 ? 4 : 13);
+      wait_quiet(6000, "pieces on every function");
+    end
+    for (int f = 10; f < FUNCTIONS; f++)
+      disable_function(f);
   endtask
 
   // -------------------------------------------------------------------------------------------
@@ -570,6 +633,88 @@
   // -------------------------------------------------------------------------------------------
   // errors and dropped completions
 
+  // C2: the IOMMU holds its completions, so the retirement FIFO fills with the frees of two full
+  // vectors. A completion for one ITag of a function with a piece waiting must then either wait at
+  // the port or, once taken, have its ITag reused at once.
+  localparam int REUSE_BOUND = 40;
+
+  task automatic completions_short_of_room(int busy, int other);
+    longint start;
+    longint offered;
+    longint taken;
+    longint reused;
+    bit [63:0] word;
+    int held_low;
+
+    device_mode[busy] = DEVICE_HOLD;
+    device_mode[other] = DEVICE_HOLD;
+    start = cycle;
+    for (int i = 0; i < 32; i++)
+      push_command(8'(8'h60 + i), other, 20'(i), 1'b1, 1'b0, 64'h6_0000 + i, 1);
+    for (int i = 0; i < 65; i++)
+      push_command(8'(8'h80 + i), busy, 20'(i), 1'b1, 1'b0, 64'h7_0000 + i, 1);
+    wait_held(other, 32, 2000, "C2");
+    wait_held(busy, 32, 2000, "C2");
+    ticks(20);
+    cpl_ready_percent = 0;
+    device_flush(other);
+    device_flush(busy);
+    inject(model.rid[other], 32'hffff_ffff, 1, 1'b0);
+    inject(model.rid[busy], 32'hffff_ffff, 1, 1'b0);
+    wait_held(busy, 32, 2000, "C2 second round");
+    ticks(20);
+
+    // ITag 5 of the busy function, with one of its pieces still waiting for an ITag
+    device_flush(busy);
+    for (int i = 0; i < ITAGS; i++)
+      if (!model.itag_busy[busy][i])
+        fail($sformatf("C2: ITag %0d of function %0d free before the single completion", i, busy));
+    word = root_completion_word(model.rid[busy], 32'h20, 3'd1);
+    inject(model.rid[busy], 32'h20, 1, 1'b0);
+    while (!(rp_cpl_valid && rp_cpl_data == word))
+      tick();
+    offered = cycle;
+    taken = -1;
+    reused = -1;
+    held_low = 0;
+    while (cycle < offered + 400) begin
+      if (taken < 0 && rp_cpl_valid && rp_cpl_data == word && rp_cpl_ready === 1'b1)
+        taken = cycle;
+      if (taken < 0 && rp_cpl_ready !== 1'b1)
+        held_low++;
+      if (taken >= 0 && reused < 0 && model.itag_busy[busy][5] && model.itag_offer_cycle[busy][5] > taken)
+        reused = model.itag_offer_cycle[busy][5];
+      if (taken >= 0 && reused < 0 && cycle > taken + REUSE_BOUND) begin
+        fail($sformatf("C2: ITag 5 freed by a completion taken at cycle %0d is not reused by cycle %0d", taken,
+                       cycle));
+        reused = cycle;
+      end
+      tick();
+    end
+    $display("[%0d] C2: IOMMU holding completions; single completion offered at %0d, taken at %0d, rp_cpl_ready low for %0d cycles, ITag reused at %0d",
+             cycle, offered, taken, held_low, reused);
+    cpl_ready_percent = 100;
+    while (reused < 0 && cycle < offered + 2000) begin
+      if (taken < 0 && rp_cpl_valid && rp_cpl_data == word && rp_cpl_ready === 1'b1)
+        taken = cycle;
+      if (taken >= 0 && model.itag_busy[busy][5] && model.itag_offer_cycle[busy][5] > taken)
+        reused = model.itag_offer_cycle[busy][5];
+      tick();
+    end
+    $display("[%0d] C2: port opened; single completion taken at %0d, ITag 5 reused at %0d", cycle, taken, reused);
+    if (taken < 0 || reused < 0 || reused > taken + REUSE_BOUND)
+      fail($sformatf("C2: single completion taken at cycle %0d, ITag 5 reused at cycle %0d", taken, reused));
+    device_flush(busy);
+    inject(model.rid[busy], 32'hffff_ffff, 1, 1'b0);
+    device_release(busy);
+    device_release(other);
+    wait_quiet(4000, "C2");
+    for (int i = 0; i < 32; i++)
+      expect_status(8'(8'h60 + i), start, STATUS_DONE, "C2");
+    for (int i = 0; i < 65; i++)
+      expect_status(8'(8'h80 + i), start, STATUS_DONE, "C2");
+  endtask
+
   task automatic test_errors();
     traffic_t mix;
     longint start;
@@ -729,6 +874,8 @@
     device_release(7);
     wait_quiet(2000, "R9");
 
+    completions_short_of_room(8, 9);
+
     // DROP_COUNT clears on a write and saturates
     check_drop_count("before clear");
     clear_drop_count();
@@ -758,6 +905,170 @@
 
   // -------------------------------------------------------------------------------------------
   // timeouts
+
+  // C3: with TIMEOUT at one tick, 64 commands to two dead devices are marked one after another
+  // while the IOMMU holds its completions and full-vector completions fill the retirement FIFO, so
+  // orphan operations meet a FIFO short of room. Every command must end exactly once.
+  task automatic marks_beside_full_vectors();
+    longint start;
+    longint filled;
+    int tag;
+    int timed_out_before;
+
+    for (int f = 31; f < 38; f++)
+      enable_function(f);
+    for (int f = 31; f < 38; f++)
+      device_mode[f] = DEVICE_HOLD;
+    start = cycle;
+    timed_out_before = model.completions[STATUS_TIMED_OUT];
+    for (int i = 0; i < 64; i++)
+      push_command(8'(4 * i), 31 + i % 2, 20'(i), 1'b1, 1'b0, 64'h3_0000 + i, 1);
+    wait_held(31, 32, 2000, "C3 dead devices");
+    wait_held(32, 32, 2000, "C3 dead devices");
+    while (model.completions[STATUS_TIMED_OUT] == timed_out_before && cycle < start + 4 * 1024)
+      tick();
+
+    // the marks have begun: fill the FIFO behind a held IOMMU completion port
+    cpl_ready_percent = 0;
+    filled = cycle;
+    tag = 0;
+    for (int i = 0; i < 72; i++) begin
+      tag++;
+      if (tag % 4 == 0)
+        tag++;
+      push_command(8'(tag), i < 32 ? 35 : (i < 40 ? 36 : 37), 20'(i), 1'b1, 1'b0, 64'h4_0000 + i, 1);
+    end
+    wait_held(35, 32, 1000, "C3 full vectors");
+    wait_held(36, 8, 1000, "C3 full vectors");
+    wait_held(37, 32, 1000, "C3 full vectors");
+    for (int f = 35; f < 38; f++)
+      device_flush(f);
+    inject(model.rid[35], 32'hffff_ffff, 1, 1'b0);
+    inject(model.rid[36], 32'h0000_00ff, 1, 1'b0);
+    inject(model.rid[37], 32'hffff_ffff, 1, 1'b0);
+    wait_until(filled + 700);
+    $display("[%0d] C3: %0d timed-out completions while the IOMMU held its port from cycle %0d", cycle,
+             model.completions[STATUS_TIMED_OUT] - timed_out_before, filled);
+    cpl_ready_percent = 100;
+    wait_commands(4 * 1024, "C3 marks beside full vectors");
+    for (int i = 0; i < 64; i++)
+      if (count_completions(8'(4 * i), start) != 1)
+        fail($sformatf("C3: tag 0x%02h has %0d completions", 4 * i, count_completions(8'(4 * i), start)));
+    for (int f = 31; f < 33; f++) begin
+      device_flush(f);
+      disable_function(f);
+    end
+    for (int f = 35; f < 38; f++)
+      device_mode[f] = DEVICE_NORMAL;
+    wait_quiet(1000, "C3");
+  endtask
+
+  // Reads FUNCTION[f] until the enable has ended, at most reads times.
+  task automatic poll_enabled(int func, int reads, output bit enabled);
+    bit [31:0] value;
+    enabled = 1'b0;
+    for (int i = 0; i < reads && !enabled; i++) begin
+      reg_read(FUNCTION_ADDRESS + 10'(func), value);
+      enabled = value[16] === 1'b1 && value[17] === 1'b0;
+    end
+  endtask
+
+  // C1: a two-piece command waits with its first descriptor on rp_desc while its function is
+  // disabled and enabled again, and a new command follows. The old request and the new one must
+  // never be out with one ITag, and the old completion must not complete the new command.
+  task automatic disable_enable_with_descriptor_waiting(int func);
+    longint start;
+    longint opened;
+    bit enabled;
+    bit new_sent;
+    bit [15:0] rid;
+
+    enable_function(func);
+    rid = model.rid[func];
+    device_mode[func] = DEVICE_HOLD;
+    desc_ready_percent = 0;
+    start = cycle;
+    push_command(8'hd1, func, 20'h000d1, 1'b1, 1'b0, 64'h1, 2);
+    while (command_queue.size() != 0 || rp_desc_valid !== 1'b1)
+      tick();
+    ticks(40);
+    disable_function(func);
+    model.function_enable_begin(func);
+    reg_write_word(FUNCTION_ADDRESS + 10'(func), {15'd0, 1'b1, rid});
+    poll_enabled(func, 3, enabled);
+    if (enabled)
+      model.function_enabled(func, rid);
+    if (enabled)
+      $display("[%0d] C1: enable ended while the old descriptor waits", cycle);
+    else
+      $display("[%0d] C1: enable still running while the old descriptor waits", cycle);
+    push_command(8'hd2, func, 20'h000d2, 1'b1, 1'b0, 64'h40, 1);
+    while (command_queue.size() != 0)
+      tick();
+    ticks(20);
+
+    // The device answers the old requests 20 cycles after they arrive and holds the new one.
+    desc_ready_percent = 100;
+    opened = cycle;
+    new_sent = 1'b0;
+    while (cycle < opened + 300) begin
+      foreach (requests[i])
+        if (requests[i].func == func && requests[i].hold) begin
+          if (requests[i].word[101:50] == 52'h40)
+            new_sent = 1'b1;
+          else begin
+            requests[i].hold = 1'b0;
+            requests[i].ready = cycle + 20;
+          end
+        end
+      tick();
+    end
+    if (new_sent && find_completion(8'hd2, start) >= 0)
+      fail("C1: the new command completed while the device still holds its request");
+    if (!enabled) begin
+      poll_enabled(func, 20, enabled);
+      if (!enabled)
+        fail($sformatf("C1: FUNCTION[%0d] not enabled after the descriptor port opened", func));
+      model.function_enabled(func, rid);
+    end
+    device_release(func);
+    wait_commands(4 * 1024, "C1 disable and enable with a descriptor waiting");
+    expect_status(8'hd1, start, STATUS_TIMED_OUT, "C1 command of the disabled function");
+    if (!new_sent) begin
+      wait_device_idle(500);
+      start = cycle;
+      push_command(8'hd3, func, 20'h000d3, 1'b1, 1'b0, 64'h80, 1);
+      wait_quiet(1000, "C1 command after the enable");
+      expect_status(8'hd3, start, STATUS_DONE, "C1 command after the enable");
+    end
+    wait_quiet(1000, "C1");
+
+    // An enable held back by a waiting descriptor and then a disable: the function stays disabled.
+    device_mode[func] = DEVICE_HOLD;
+    desc_ready_percent = 0;
+    start = cycle;
+    push_command(8'hd4, func, 20'h000d4, 1'b1, 1'b0, 64'h1, 2);
+    while (command_queue.size() != 0 || rp_desc_valid !== 1'b1)
+      tick();
+    ticks(40);
+    disable_function(func);
+    model.function_enable_begin(func);
+    reg_write_word(FUNCTION_ADDRESS + 10'(func), {15'd0, 1'b1, rid});
+    disable_function(func);
+    desc_ready_percent = 100;
+    ticks(200);
+    read_expect(FUNCTION_ADDRESS + 10'(func), {16'd0, rid}, '1, "C1 enable overtaken by a disable");
+    push_command(8'hd5, func, 20'h000d5, 1'b1, 1'b0, 64'h80, 1);
+    device_release(func);
+    wait_commands(3 * 1024, "C1 enable overtaken by a disable");
+    expect_status(8'hd4, start, STATUS_TIMED_OUT, "C1 command of the function disabled again");
+    expect_status(8'hd5, start, STATUS_ERROR, "C1 command after the enable was overtaken by a disable");
+    enable_function(func);
+    start = cycle;
+    push_command(8'hd6, func, 20'h000d6, 1'b1, 1'b0, 64'h80, 1);
+    wait_quiet(1000, "C1 enable after the overtaken one");
+    expect_status(8'hd6, start, STATUS_DONE, "C1 enable after the overtaken one");
+  endtask
 
   task automatic test_timeouts();
     longint start;
@@ -792,6 +1103,8 @@
     enable_function(20);
     push_command(8'hc9, 20, 20'h0, 1'b1, 1'b0, 64'h0, 1);
     wait_quiet(1000, "enable after disable");
+
+    disable_enable_with_descriptor_waiting(30);
 
     set_timeout(1);
 
@@ -880,6 +1193,8 @@
     desc_ready_percent = 100;
     ticks(100);
     wait_quiet(1000, "timeouts, after the port opens");
+
+    marks_beside_full_vectors();
 
     // R11: a stream of filtered commands beside a command that times out
     directory_clear(29);
@@ -1098,7 +1413,71 @@
     ticks(300);
     traffic_on = 1'b0;
     wait_quiet(6000, "register port reset traffic");
+    register_reset_beside_waiting_clear();
     check_drop_count("resets");
+  endtask
+
+  // The directory sweep after a core reset holds a clear back, so a second DIR_CLEAR waits in the
+  // core. The register port is reset under it, and the read that reg_req starts at the release must
+  // return its own data, not the acknowledge of the clear. test_mode is raised while rst_n is low,
+  // where it changes nothing.
+  task automatic register_reset_beside_waiting_clear();
+    bit [31:0] unused;
+    bit read_ok;
+
+    read_ok = 1'b0;
+    fork
+      begin
+        while (rst_n !== 1'b0)
+          tick();
+        ticks(2);
+        test_mode = 1'b1;
+        ticks(8);
+        test_mode = 1'b0;
+      end
+      core_reset_pulse(20);
+      begin
+        while (rst_n !== 1'b0)
+          tick();
+        while (rst_n !== 1'b1)
+          tick();
+        model.clear_begin(44);
+        model.clear_begin(45);
+        reg_write_word(DIR_CLEAR_ADDRESS, 32'd44);
+        while (reg_lock)
+          @(negedge cfg_clk);
+        reg_lock = 1'b1;
+        @(negedge cfg_clk);
+        reg_write = 1'b1;
+        reg_addr = DIR_CLEAR_ADDRESS;
+        reg_wdata = 32'd45;
+        reg_req = 1'b1;
+        repeat (3) @(negedge cfg_clk);
+        cfg_rst_n = 1'b0;
+        reg_write = 1'b0;
+        reg_addr = AGENT_ID_ADDRESS;
+        repeat (4) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        for (int i = 0; i < 400 && reg_ack !== 1'b1; i++)
+          @(negedge cfg_clk);
+        if (reg_ack !== 1'b1)
+          fail("read started at the register port reset release never acknowledged");
+        else if (reg_rdata !== 32'h4941_0100)
+          fail($sformatf("read started at the register port reset release returns 0x%08h, expected AGENT_ID", reg_rdata));
+        else
+          read_ok = 1'b1;
+        if (rst_n === 1'b1 && iommu_snoop_ready !== 1'b1 && reg_ack === 1'b1)
+          $display("[%0d] register port reset beside a waiting clear: read done during the sweep", cycle);
+        reg_req = 1'b0;
+        for (int i = 0; i < 60 && reg_ack !== 1'b0; i++)
+          @(negedge cfg_clk);
+        reg_lock = 1'b0;
+      end
+    join
+    wait_cycles(400);
+    model.clear_end(44);
+    model.clear_end(45);
+    read_expect(AGENT_ID_ADDRESS, 32'h4941_0100, '1, "AGENT_ID after the register port reset beside a clear");
   endtask
 
   // -------------------------------------------------------------------------------------------
@@ -1130,18 +1509,50 @@
 
   longint bist_port_low_cycle;
   longint bist_port_high_cycle;
+  longint bist_port_active_cycle;
   bit bist_watch;
+  bit bist_done_seen;
 
+  // The stretch of iommu_snoop_ready low that ends after BIST is done is the BIST and its sweep.
+  // Once it has begun, no other ready or valid output may rise in it.
   task automatic watch_bist_ports(longint after);
+    longint stretch_start;
+    longint stretch_active;
     bist_port_low_cycle = -1;
     bist_port_high_cycle = -1;
+    bist_port_active_cycle = -1;
+    stretch_start = -1;
+    stretch_active = -1;
     while (bist_watch) begin
-      if (bist_port_low_cycle < 0 && cycle > after && iommu_snoop_ready === 1'b0 && rp_cpl_ready === 1'b0)
-        bist_port_low_cycle = cycle;
-      if (bist_port_low_cycle >= 0 && bist_port_high_cycle < 0 && iommu_snoop_ready === 1'b1)
-        bist_port_high_cycle = cycle;
+      if (cycle > after && iommu_snoop_ready === 1'b0) begin
+        if (stretch_start < 0) begin
+          stretch_start = cycle;
+          stretch_active = -1;
+        end
+        if (stretch_active < 0 && cycle > stretch_start + 1 &&
+            {iommu_cmd_ready, iommu_cpl_valid, rp_desc_valid} !== 3'b000)
+          stretch_active = cycle;
+      end else if (stretch_start >= 0) begin
+        if (bist_done_seen && bist_port_high_cycle < 0) begin
+          bist_port_low_cycle = stretch_start;
+          bist_port_high_cycle = cycle;
+          bist_port_active_cycle = stretch_active;
+        end
+        stretch_start = -1;
+      end
       tick();
     end
+  endtask
+
+  task automatic offer_after_request(int offset);
+    fork
+      begin
+        while (reg_req !== 1'b1)
+          tick();
+        ticks(offset);
+        push_command(8'hbe, 60, 20'hbe, 1'b1, 1'b0, 64'hbe0, 1);
+      end
+    join_none
   endtask
 
   task automatic run_bist(int fault_bit, bit offer_during);
@@ -1153,15 +1564,49 @@
     bit [31:0] status;
     bit [31:0] fail_bits;
     bit refused_written;
+    bit accepted;
+    int last_busy;
 
     bist_watch = 1'b1;
+    bist_done_seen = 1'b0;
     fork
       watch_bist_ports(cycle);
     join_none
     ticks(2);
-    reg_write_word(BIST_CONTROL_ADDRESS, 32'h1);
-    write_ack = reg_ack_cycle;
-    model.reinitialize();
+
+    // The start is written with a command to a disabled function offered right at the cycle the
+    // core takes the write. That cycle is found first with STATUS reads: a command offered X
+    // cycles after reg_req rises makes the read see a busy agent only when it is in flight at the
+    // read, so the last such X is the cycle before the read. The command beside an accepted start
+    // must still get its completion.
+    last_busy = -1;
+    for (int offset = 0; offset < 60 && (last_busy < 0 || offset <= last_busy + 3); offset++) begin
+      offer_after_request(offset);
+      reg_read(STATUS_ADDRESS, status);
+      if (!status[STATUS_IDLE])
+        last_busy = offset;
+      wait_quiet(1000, "BIST start: register slot");
+    end
+    accepted = 1'b0;
+    for (int offset = last_busy + 1; offset < last_busy + 8 && !accepted; offset++) begin
+      offer_after_request(offset);
+      reg_write_word(BIST_CONTROL_ADDRESS, 32'h1);
+      write_ack = reg_ack_cycle;
+      reg_read(STATUS_ADDRESS, status);
+      accepted = status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE];
+      if (!accepted) begin
+        if (!status[STATUS_BIST_REFUSED])
+          fail($sformatf("STATUS 0x%08h after a BIST start: neither running nor refused", status));
+        wait_quiet(1000, "BIST start beside a command");
+      end else
+        $display("[%0d] BIST start accepted with a command offered %0d cycles after reg_req (last busy read at %0d), %0s",
+                 cycle, offset, last_busy, tag_pending[8'hbe] != 0 ? "command still waiting" : "command answered");
+    end
+    if (!accepted) begin
+      fail("no BIST start accepted");
+      return;
+    end
+    model.bist_started();
     requests.delete();
     quiet_from = write_ack;
     quiet_until = NEVER;
@@ -1185,6 +1630,8 @@
       end else begin
         if (!status[STATUS_BIST_BUSY])
           fail($sformatf("STATUS 0x%08h during BIST: busy bit clear", status));
+        if (status[STATUS_IDLE] && command_offered && iommu_cmd_valid === 1'b1)
+          fail($sformatf("STATUS 0x%08h during BIST: idle while a command waits at the port", status));
         if (!refused_written) begin
           if (status[STATUS_BIST_REFUSED])
             fail($sformatf("STATUS 0x%08h: the accepted start did not clear the refused bit", status));
@@ -1202,6 +1649,7 @@
     end
 
     // The core reinitializes after BIST, so the ports stay low until its sweep ends.
+    bist_done_seen = 1'b1;
     quiet_until = done_ack;
     close_quiet_window();
     limit = cycle + 2000;
@@ -1209,6 +1657,10 @@
       tick();
     bist_watch = 1'b0;
     protocol_exempt = 1'b0;
+    model.bist_ended();
+    if (bist_port_active_cycle >= 0)
+      fail($sformatf("an output of the clk ports is active at cycle %0d while BIST runs (ports low from %0d)",
+                     bist_port_active_cycle, bist_port_low_cycle));
     if (bist_port_high_cycle < 0)
       fail("ports not ready after BIST");
     if (bist_port_low_cycle < 0)
