@@ -21,3 +21,4 @@ The bench, mutant and model runs are in the records below.
    place-3
    bench-1
    mutants-1
+   bench-2
