@@ -28,6 +28,6 @@ clean:
 # Continuous integration: the bench on RTL with its mutants, then the flow
 # through global placement (flow/flow.mk)
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_bench
 
 ci: ci-bench ci-flow

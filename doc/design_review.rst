@@ -108,8 +108,9 @@ First review
      - serious
      - M9 straps over every macro, at least two per supply, with stacked vias
        to M4.
-     - the flow's grid check after the power grid and after placement; the
-       floorplan check in CI
+     - the flow's supply check after the power grid and after placement, which
+       stops the flow on an unconnected shape; the floorplan check in CI (M8
+       and M9 straps present); the sign-off grid check
    * - R11
      - A command every cycle wrote command state and payload every cycle and
        starved the timeout scan and the head loads.
@@ -123,13 +124,16 @@ First review
        repair cells, with 1,040 macro pins entering it.
      - moderate
      - A 34 um lane channel.
-     - placement runs, density and congestion of the channel (runs/)
+     - run place-4: 32.2% and 34.9% cell density beside the south and north
+       ITag pairs, 40.9% over the channel's height
+       (``scripts/channel_density.py``)
    * - R13
      - The outline was sized from cells before scan replacement, so the placed
        design came to about 54.7% against 52%.
      - moderate
      - Utilization counts cells after scan replacement.
-     - the floorplan check of utilization in CI
+     - the floorplan check of utilization in CI; run place-4: 52.0% at the
+       floorplan with scan flops counted, 52.8% placed
 
 Second review
 -------------
