@@ -17,3 +17,9 @@ LAYOUT = $(PINNED) laypnr -exit
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1) $(SYNTHESIS_VERSION)
 EQUIV_FILES := tools/equiv.sh tools/equiv.yaml
 EQUIV = $(PINNED) bash tools/equiv.sh
+
+# Simulation of the netlist and of the RTL from X: Poppy, four states
+SIMULATION_VERSION := $(shell poppy --version 2>/dev/null | head -1)
+SCAN_FLUSH = $(PINNED) bash tools/scan_flush.sh
+FOURSTATE_CONTROLS = $(PINNED) bash tools/fourstate_controls.sh
+FOURSTATE_BENCH = $(PINNED) bash tools/fourstate.sh
