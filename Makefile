@@ -9,6 +9,7 @@ all: flow-place
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := model/sram/*.sv model/cells/asap7_cells.sv

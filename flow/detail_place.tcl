@@ -1,6 +1,6 @@
 # Detailed placement, timing at the slow corner
 source flow/open.tcl
-read_db $build_dir/global_place.odb
+read_db $build_dir/scan_stitch.odb
 source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc $func_sdc

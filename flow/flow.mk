@@ -14,16 +14,17 @@ STAMPS := $(FLOW_BUILD)/stamps
 export FLOW_BUILD
 export FLOW_NETLIST
 
-.PHONY: flow-synth flow-units flow-floorplan flow-global-place flow-place flow-check ci-flow \
+.PHONY: flow-synth flow-units flow-floorplan flow-global-place flow-stitch flow-place flow-check ci-flow \
   check-floorplan-selftest FORCE
 
 flow-synth: $(FLOW_NETLIST)
 flow-units: $(FLOW_BUILD)/synth/units.log
 flow-floorplan: $(FLOW_BUILD)/pdn.odb
 flow-global-place: $(FLOW_BUILD)/global_place.odb
+flow-stitch: $(FLOW_BUILD)/scan_stitch.odb
 flow-place: $(FLOW_BUILD)/detail_place.odb
 flow-check: $(FLOW_BUILD)/detail_place.odb
-	python3 scripts/check_floorplan.py --scan unstitched $(FLOW_BUILD)/detail_place.def
+	python3 scripts/check_floorplan.py --scan stitched --chains $(FLOW_BUILD)/scan_chains.json $(FLOW_BUILD)/detail_place.def
 
 # Content stamps
 # Each stage depends on a stamp that holds the sha256 of its inputs and its command. The stamp is looked at
@@ -72,7 +73,9 @@ $(eval $(call layout_stage,floorplan,floorplan,$(FLOW_NETLIST),$(FLOW_SDC)))
 $(eval $(call layout_stage,pdn,pdn,$(FLOW_BUILD)/floorplan.odb,flow/rc.tcl))
 $(eval $(call layout_stage,scan,scan,$(FLOW_BUILD)/pdn.odb,))
 $(eval $(call layout_stage,global_place,global_place,$(FLOW_BUILD)/scan.odb,flow/rc.tcl $(FLOW_SDC)))
-$(eval $(call layout_stage,detail_place,detail_place,$(FLOW_BUILD)/global_place.odb,flow/rc.tcl $(FLOW_SDC)))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place.odb,constraints/shift.sdc))
+$(FLOW_BUILD)/scan_chains.json: $(FLOW_BUILD)/scan_stitch.odb ;
+$(eval $(call layout_stage,detail_place,detail_place,$(FLOW_BUILD)/scan_stitch.odb,flow/rc.tcl $(FLOW_SDC)))
 
 # Continuous integration: the flow up to placement, then its checks
 # The placed netlist, scan flops in, is proved equal to the RTL, the constraints of every mode and the
@@ -95,9 +98,9 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equiv.sha256
 ci-flow: $(FLOW_BUILD)/detail_place.odb $(EQUIV_DIR)/pass
 	@status=0; \
 	$(PINNED) signoff run signoff/invalidation_agent.toml --early $(CI_FLOW_DEF) --out $(SIGNOFF_EARLY) || status=1; \
-	python3 scripts/check_floorplan.py --scan unstitched $(CI_FLOW_DEF) || status=1; \
+	python3 scripts/check_floorplan.py --scan stitched --chains $(FLOW_BUILD)/scan_chains.json $(CI_FLOW_DEF) || status=1; \
 	exit $$status
 
 # The floorplan check must fail on a damaged layout
 check-floorplan-selftest: $(FLOW_BUILD)/detail_place.odb
-	python3 scripts/check_floorplan.py --scan unstitched --selftest $(CI_FLOW_DEF)
+	python3 scripts/check_floorplan.py --scan stitched --chains $(FLOW_BUILD)/scan_chains.json --selftest $(CI_FLOW_DEF)

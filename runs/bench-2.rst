@@ -39,10 +39,13 @@ rewind), listed in the run's ``coverage/uncovered.txt``.
 
 Three control mutants survive, and none has a test that shows it yet:
 
-- the splitter's head-load condition inverted in the PASID load valid
-  (``range_splitter``, ``load_busy & (phase == 2'd0)``), which changes
-  when the payload word is taken but, as far as the runs show, not what is
-  taken;
+- the splitter's head-load condition inverted for the PASID valid bit
+  (``range_splitter``, ``load_busy & (phase == 2'd0)``). The register then
+  takes the payload macro's read data in every cycle but the one it should.
+  That data changes only after a head-load read in phase 3, and the bit is
+  used only in the cursor write of phase 2, after the mutant's own load at the
+  end of phase 1 has taken the same word. By this reasoning, which no proof
+  has checked, the mutant changes no output;
 - the BIST gate on ``iommu_cpl_valid`` removed, which no run can show because
   BIST starts only when no completion waits;
 - the intake's idle term for a command offered at the port removed, which the

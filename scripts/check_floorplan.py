@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -138,30 +139,101 @@ def trace_chains(design):
                 drivers[(inst, pin)] = net
             elif inst == 'PIN':
                 drivers.setdefault(('PIN', pin), net)
+
+    def step(net):
+        """The next SI pin or scan_out port from a net, through up to four buffers or inverters."""
+        level = [net]
+        for _ in range(5):
+            following = []
+            for current in level:
+                for inst, pin in loads.get(current, []):
+                    if pin == 'SI' and masters.get(inst, '').startswith('SDF'):
+                        return 'SI', inst
+                    if inst == 'PIN' and pin.startswith('scan_out'):
+                        return 'PORT', pin
+                    if re.match(r'(BUF|INV|HB)', masters.get(inst, '')) and pin == 'A' and (inst, 'Y') in drivers:
+                        following.append(drivers[(inst, 'Y')])
+            level = following
+        return None, None
+
     chains = {}
     for port in sorted(p for p in (n for n, *_ in design['pins']) if re.fullmatch(r'scan_in\[\d+\]', p)):
-        length = 0
+        cells = []
         net = drivers.get(('PIN', port))
         seen = set()
         end = None
         while net and net not in seen:
             seen.add(net)
-            following = None
-            for inst, pin in loads.get(net, []):
-                master = masters.get(inst, '')
-                if inst == 'PIN' and pin.startswith('scan_out'):
-                    end = pin
-                elif pin == 'SI' and master.startswith('SDF'):
-                    length += 1
-                    following = drivers.get((inst, 'QN')) or drivers.get((inst, 'Q'))
-                elif re.match(r'(BUF|INV|HB)', master) and pin == 'A' and following is None:
-                    following = drivers.get((inst, 'Y'))
-            net = following
-        chains[port] = (length, end)
+            kind, found = step(net)
+            net = None
+            if kind == 'SI':
+                cells.append(found)
+                net = drivers.get((found, 'QN')) or drivers.get((found, 'Q'))
+            elif kind == 'PORT':
+                end = found
+        chains[port] = (len(cells), end, cells)
     return chains
 
 
-def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth, report):
+def clock_domain_flops(design, port):
+    """Flops whose clock pin a clock port reaches through buffers, inverters, clock gates and muxes."""
+    masters = {c[0]: c[1] for c in design['components']}
+    outputs = {}
+    loads = {}
+    port_net = None
+    for net, pins in design['nets'].items():
+        for inst, pin in pins:
+            if inst == 'PIN':
+                if pin == port:
+                    port_net = net
+            elif pin in ('Y', 'GCLK'):
+                outputs.setdefault(inst, []).append(net)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    flops = set()
+    pending = [port_net] if port_net else []
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in loads.get(net, []):
+            master = masters.get(inst, '')
+            if is_register(master):
+                if pin == 'CLK':
+                    flops.add(inst)
+            elif not master.startswith('fakeram') and not (master.startswith('ICG') and pin != 'CLK'):
+                pending.extend(outputs.get(inst, []))
+    return flops, port_net is not None
+
+
+def check_description(description, chains, chain_count, check):
+    """The scan description must name the chains that the layout holds, in their order."""
+    listed = description.get('chains', [])
+    check(description.get('chain_count') == chain_count and len(listed) == chain_count,
+          f'scan description lists {len(listed)} chains for {chain_count}')
+    shift = description.get('shift', {})
+    check(shift.get('clock') == 'clk' and shift.get('held', {}).get('test_mode') == 1,
+          f'scan description shifts on {shift.get("clock")} with test_mode at {shift.get("held", {}).get("test_mode")}')
+    wrong = []
+    for entry in listed:
+        port = entry.get('scan_in')
+        names = [cell['name'] for cell in entry.get('cells', [])]
+        length, end, cells = chains.get(port, (0, None, []))
+        if cells != names:
+            wrong.append(f'{port} order')
+        if end != entry.get('scan_out') or entry.get('length') != len(names):
+            wrong.append(f'{port} ends at {end}, listed {entry.get("scan_out")}')
+        inversions = [cell['inverted'] for cell in entry.get('cells', [])]
+        if inversions != [bool(position % 2) for position in range(len(names))] or \
+                entry.get('scan_out_inverted') != bool(len(names) % 2):
+            wrong.append(f'{port} inversions')
+    check(not wrong, 'scan description matches the stitched chains' + (f' ({wrong[:3]})' if wrong else ''))
+
+
+def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth, report, description=None,
+               balance=0.10):
     faults = []
 
     def check(condition, text):
@@ -300,8 +372,9 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
 
     # Scan chains
     # Before stitching every SI shares the net of its own D. Stitched chains run from scan_in to scan_out
-    # and hold every scan flop once, their lengths at most one flop apart.
-    # Buffers that repair puts on a D net may split D and SI apart, so both are traced back to their source.
+    # and hold every scan flop once.
+    # Buffers and inverter pairs that repair puts on a D net may split D and SI apart, so both are traced back
+    # to their source, with the count of inversions on the way.
     masters = {c[0]: c[1] for c in design['components']}
     pins_of = {}
     driver_of = {}
@@ -312,16 +385,18 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
                 pins_of.setdefault(inst, {})[pin] = net
             elif inst != 'PIN' and pin in ('Y', 'QN', 'Q', 'H', 'L'):
                 driver_of[net] = inst
-            elif inst != 'PIN' and pin == 'A' and re.match(r'(BUF|HB)', masters.get(inst, '')):
+            elif inst != 'PIN' and pin == 'A' and re.match(r'(BUF|HB|INV)', masters.get(inst, '')):
                 buffer_input[inst] = net
 
     def source(net):
+        inverted = False
         for _ in range(64):
             inst = driver_of.get(net)
             if inst not in buffer_input:
                 break
+            inverted ^= masters[inst].startswith('INV')
             net = buffer_input[inst]
-        return net
+        return net, inverted
 
     if scan_mode == 'unstitched':
         apart = [inst for inst in scan if 'SI' not in pins_of.get(inst, {}) or 'D' not in pins_of.get(inst, {})
@@ -329,14 +404,37 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
         check(not apart, f'{len(scan) - len(apart)} of {len(scan)} scan flops unstitched, SI on the source of D'
               + (f' ({sorted(apart)[:3]})' if apart else ''))
     else:
+        # The specification lets the chains differ by 10% of the shortest. A chain must end on a clk flop,
+        # because scan_out is timed on clk in functional mode, where a register-port flop would make it a
+        # crossing.
         chains = trace_chains(design)
         stitched = {port: chain for port, chain in chains.items() if chain[0] > 0}
-        lengths = [length for length, _ in stitched.values()]
+        lengths = [length for length, *_ in stitched.values()]
         check(len(stitched) == chain_count, f'{len(stitched)} stitched chains for {chain_count}')
-        check(all(end for _, end in stitched.values()), 'every chain ends at a scan_out pin')
+        check(all(end for _, end, _ in stitched.values()), 'every chain ends at a scan_out pin')
         check(sum(lengths) == len(scan), f'chains hold {sum(lengths)} of {len(scan)} scan flops')
-        check(bool(lengths) and max(lengths) - min(lengths) <= 1,
-              f'chain lengths {min(lengths, default=0)} to {max(lengths, default=0)}, at most one apart')
+        check(bool(lengths) and max(lengths) <= (1 + balance) * min(lengths),
+              f'chain lengths {min(lengths, default=0)} to {max(lengths, default=0)}, '
+              f'within {100 * balance:.0f}% of the shortest')
+        cfg_flops, found = clock_domain_flops(design, 'cfg_clk')
+        check(found and bool(cfg_flops), f'{len(cfg_flops)} flops traced from cfg_clk')
+        last = [cells[-1] for _, _, cells in stitched.values() if cells]
+        first = [cells[0] for _, _, cells in stitched.values() if cells]
+        on_cfg = sorted(set(first + last) & cfg_flops)
+        check(not on_cfg, 'no chain starts or ends on a cfg_clk flop' + (f' ({on_cfg[:3]})' if on_cfg else ''))
+        driving = []
+        for net, pins in design['nets'].items():
+            if any(inst == 'PIN' and pin.startswith('scan_out') for inst, pin in pins):
+                driving.append(net)
+        sources = {source(net)[0] for net in driving}
+        source_flops = {inst for net, pins in design['nets'].items() if net in sources
+                        for inst, pin in pins if pin in ('QN', 'Q')}
+        check(len(source_flops) == chain_count and not source_flops & cfg_flops,
+              f'{len(source_flops)} flops drive scan_out, {len(source_flops & cfg_flops)} of them on cfg_clk')
+        if description is None:
+            check(False, 'no scan description given')
+        else:
+            check_description(description, chains, chain_count, check)
     return faults
 
 
@@ -376,6 +474,59 @@ def damages(text):
     ], units
 
 
+def stitched_damages(text, description):
+    """Stitched layouts and scan descriptions that must fail, each with the fault that must be reported."""
+    nets = text[text.index('\nNETS '):]
+    raw = {}
+    for match in re.finditer(r'\( (\S+) (SI|QN|CLK) \)', nets):
+        raw[match.group(1).replace('\\', '')] = match.group(1)
+
+    def token(name, pin):
+        return f'( {raw.get(name, name)} {pin} )'
+
+    def swap(content, first, second):
+        if first not in content or second not in content:
+            return content
+        return content.replace(first, '\0', 1).replace(second, first, 1).replace('\0', second, 1)
+
+    def move(content, moved, beside):
+        if moved not in content or beside not in content:
+            return content
+        content = re.sub(r'\s*' + re.escape(moved), '', content, count=1)
+        return content.replace(beside, beside + ' ' + moved, 1)
+
+    chains = description['chains']
+    cases = []
+
+    # Tails of two chains exchanged, so one grows by a quarter of the other's length and the other shrinks
+    first, second = chains[0]['cells'], chains[1]['cells']
+    cut = len(first) // 2
+    other_cut = len(second) // 2 - len(second) // 8
+    cases.append(('chain lengths 25% apart', swap(text, token(first[cut]['name'], 'SI'),
+                                                  token(second[other_cut]['name'], 'SI')),
+                  description, 'chain lengths'))
+
+    # The last flop of a chain moved onto the register-port clock
+    cfg_cells = [cell['name'] for chain in chains for cell in chain['cells'] if cell['clock'] == 'cfg_clk']
+    last = chains[2]['cells'][-1]['name']
+    damaged = move(text, token(last, 'CLK'), token(cfg_cells[0], 'CLK')) if cfg_cells else text
+    cases.append(('chain ending on a cfg_clk flop', damaged, description, 'on cfg_clk'))
+
+    # Descriptions out of step with the layout
+    reordered = json.loads(json.dumps(description))
+    cells = reordered['chains'][3]['cells']
+    cells[10]['name'], cells[11]['name'] = cells[11]['name'], cells[10]['name']
+    cases.append(('description with two flops exchanged', text, reordered, 'scan description matches'))
+    inverted = json.loads(json.dumps(description))
+    inverted['chains'][4]['cells'][7]['inverted'] = not inverted['chains'][4]['cells'][7]['inverted']
+    cases.append(('description with a wrong inversion', text, inverted, 'scan description matches'))
+    short = json.loads(json.dumps(description))
+    short['chains'].pop()
+    short['chain_count'] -= 1
+    cases.append(('description with a chain missing', text, short, 'scan description lists'))
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('def_file', help='placed DEF; floorplan.def beside it gives the floorplan')
@@ -392,9 +543,14 @@ def main():
                         help='growth of the utilization from the floorplan to the layout')
     parser.add_argument('--scan', choices=('unstitched', 'stitched'), required=True,
                         help='state of the scan chains that the layout must be in')
+    parser.add_argument('--chains', help='scan description of the stitched chains (JSON), needed with --scan stitched')
+    parser.add_argument('--scan-balance', type=float, default=0.10,
+                        help='largest difference of chain lengths, as a share of the shortest')
     parser.add_argument('--selftest', action='store_true',
                         help='damage the layout in several ways and require each damage to fail')
     args = parser.parse_args()
+    if args.scan == 'stitched' and not args.chains:
+        parser.error('--scan stitched needs --chains')
 
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef_dir)
@@ -404,10 +560,14 @@ def main():
     floorplan_file = args.floorplan or os.path.join(os.path.dirname(args.def_file), 'floorplan.def')
     floorplan = read_def(open(floorplan_file).read())
     text = open(args.def_file).read()
+    description = json.load(open(args.chains)) if args.chains else None
+
+    def checks(layout, scan_description, report=False):
+        return run_checks(read_def(layout, with_nets=True), settings, sizes, floorplan, args.scan,
+                          args.tolerance, args.growth, report, scan_description, args.scan_balance)
 
     if not args.selftest:
-        faults = run_checks(read_def(text, with_nets=True), settings, sizes, floorplan, args.scan,
-                            args.tolerance, args.growth, report=True)
+        faults = checks(text, description, report=True)
         if faults:
             print(f'{len(faults)} floorplan checks failed', file=sys.stderr)
             return 1
@@ -415,8 +575,7 @@ def main():
 
     # Self-test: the layout itself passes, and every damage fails
     failures = 0
-    faults = run_checks(read_def(text, with_nets=True), settings, sizes, floorplan, args.scan,
-                        args.tolerance, args.growth, report=False)
+    faults = checks(text, description)
     print(('ok    ' if not faults else 'FAIL  ') + f'undamaged layout passes {faults[:2]}')
     failures += bool(faults)
     cases, _ = damages(text)
@@ -425,10 +584,20 @@ def main():
             print(f'FAIL  {name}: the damage could not be made')
             failures += 1
             continue
-        faults = run_checks(read_def(damaged, with_nets=True), settings, sizes, floorplan, args.scan,
-                            args.tolerance, args.growth, report=False)
+        faults = checks(damaged, description)
         print(('ok    ' if faults else 'FAIL  ') + f'{name} is caught' + (f': {faults[0]}' if faults else ''))
         failures += not faults
+    if args.scan == 'stitched':
+        for name, damaged, damaged_description, expected in stitched_damages(text, description):
+            if damaged == text and damaged_description == description:
+                print(f'FAIL  {name}: the damage could not be made')
+                failures += 1
+                continue
+            faults = checks(damaged, damaged_description)
+            caught = [fault for fault in faults if expected in fault]
+            print(('ok    ' if caught else 'FAIL  ') + f'{name} is caught' +
+                  (f': {caught[0]}' if caught else f' (faults: {faults[:2]})'))
+            failures += not caught
     if failures:
         print(f'{failures} self-test cases failed', file=sys.stderr)
         return 1
