@@ -46,14 +46,19 @@ if {$build eq "units"} {
   set_keep_hierarchy $units
 }
 
-read_rtl -top invalidation_agent $sources
+# Values that the RTL leaves open (a case on one-hot selects without a default, the completion FIFO's
+# reads at group pointer 3) are fixed as the design is read, so that the word-level design below holds
+# no x and the equivalence check can pair registers one to one against it.
+read_rtl -top invalidation_agent -undefined fixed $sources
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 
-# The flat build keeps its inner stages, which guide the equivalence check of the placed netlist.
+# The flat build keeps its inner stages, which guide the equivalence check of the placed netlist, and
+# the design as read in word-level cells with the netlist's flip-flops under their names, against which
+# that check pairs registers.
 if {$build eq "units"} {
   synthesize
 } else {
-  synthesize -stages $out_dir/stages
+  synthesize -stages $out_dir/stages -words $out_dir/reference.v
 }
 report_results
 

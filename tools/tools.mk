@@ -15,8 +15,9 @@ LAYOUT = $(PINNED) laypnr -exit
 
 # Equivalence of the placed netlist with the RTL: gatesyn writes the reference, eqcheck proves it
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1) $(SYNTHESIS_VERSION)
-EQUIV_FILES := tools/equiv.sh tools/equiv.yaml
+EQUIV_FILES := tools/equiv.sh tools/equiv.yaml tools/equiv_paired.yaml
 EQUIV = $(PINNED) bash tools/equiv.sh
+EQUIV_SELFTEST = $(PINNED) bash tools/equiv_selftest.sh
 
 # Simulation of the netlist and of the RTL from X: Poppy, four states
 SIMULATION_VERSION := $(shell poppy --version 2>/dev/null | head -1)
