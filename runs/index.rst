@@ -11,6 +11,7 @@ place-1    pre-RTL   detailed placement    -71        -229    n/a    0.0985   n/
 place-2    58263aa   detailed placement    +36.3      0       -3.6   n/a      n/a   22,424 placed
 place-3    212384a   detailed placement    +2.6       0       -8.5   n/a      n/a   21,410 placed
 place-4    103b361   detailed placement    +13.9      0       -8.5   n/a      n/a   21,504 placed
+place-5    f286378   detailed placement    -2.8       -5.4    -9.4   n/a      n/a   21,539 placed
 ========== ========= ===================== ========== ======= ====== ======== ===== =================
 
 The bench, mutant and model runs are in the records below.
@@ -21,6 +22,7 @@ The bench, mutant and model runs are in the records below.
    place-2
    place-3
    place-4
+   place-5
    bench-1
    mutants-1
    bench-2
