@@ -219,25 +219,26 @@ reset, with the registers kept and every function disabled.
 Size
 ----
 
-The counts below are from synthesis at the slow corner of the RTL at commit
-103b361, with ``MATCH_LANES`` = 32. The unit column comes from a build that
-keeps each unit a module (``make flow-units``); the flat build that the layout
-takes has 57,877 cells, of which 14,812 are registers, because some logic is
-shared over the unit borders there. Each SRAM wrapper with its collar is counted
-with the unit that owns the memory.
+The counts below are from synthesis at the slow corner of the RTL frozen at
+commit 103b361, with ``MATCH_LANES`` = 32, by the synthesis script of commit
+0b1b8c5. The unit column comes from a build that keeps each unit a module
+(``make flow-units``); the flat build that the layout takes has 57,785 cells,
+of which 14,812 are registers, because some logic is shared over the unit
+borders there. Each SRAM wrapper with its collar is counted with the unit that
+owns the memory.
 
 =========================== ======== =========== ========================================
 unit                        budget   synthesis   largest part
 =========================== ======== =========== ========================================
-intake and directory        4,000    3,591       intake 1,859
-range splitter              9,000    13,383      function queues 6,470, splitter 6,227
-ITag allocation and         8,000    9,985       allocator 8,450 (busy map and queues)
+intake and directory        4,000    3,617       intake 1,923
+range splitter              9,000    13,341      function queues 6,446, splitter 6,210
+ITag allocation and         8,000    10,085      allocator 8,417 (busy map and queues)
 message build
-completion matcher          14,000   13,414      32 lanes and the row register
-retirement and timeout      6,000    10,723      outstanding counts of 256 tags, 9,061
-register port and BIST      9,000    6,563       register file 5,906
-top-level glue              \-       83
-total                       50,000   57,742
+completion matcher          14,000   13,491      32 lanes and the row register, 11,928
+retirement and timeout      6,000    10,710      outstanding counts of 256 tags, 9,032
+register port and BIST      9,000    6,592       register file 5,924
+top-level glue              \-       72
+total                       50,000   57,908
 =========================== ======== =========== ========================================
 
 The block is 16% over the plan's 50,000 cells. The difference is state that
@@ -252,11 +253,12 @@ the full RTL (commit 58263aa) gave 70,634 cells. Clock gates on the queues,
 counts and busy rows, and one busy-row write a cycle in the allocator, took it
 to 57,247 at commit 212384a (``runs/``).
 
-The outline follows from the flat netlist. Cells take 8,783 um\ :sup:`2`, scan
-replacement adds 1,079 um\ :sup:`2` and the macros 11,140 um\ :sup:`2`, so
-52% utilization needs a core of 40,390 um\ :sup:`2`. At a width of 1.6 times
-the height, on the row and site grid, the core is 254.9 x 158.5 um and the die
-257.0 x 160.7 um. The outline is fixed at RTL freeze.
+The outline follows from the flat netlist of the frozen RTL. Cells take
+8,788 um\ :sup:`2`, scan replacement adds 1,079 um\ :sup:`2` and the macros
+11,140 um\ :sup:`2`, so 52% utilization needs a core of 40,398 um\ :sup:`2`.
+At a width of 1.6 times the height, on the row and site grid, the core is
+254.9 x 158.5 um and the die 257.0 x 160.7 um (41,290 um\ :sup:`2`). This is
+the outline of the layout from the freeze on.
 
 Pipelines
 ---------
