@@ -16,6 +16,15 @@ place-5    f286378   detailed placement    -2.8       -5.4    -9.4   n/a      n/
 
 The bench, mutant and model runs are in the records below.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 103b361, the RTL of bench-2 and place-4, with the
+bench, coverage and mutants passing and placed timing within the target. From
+the freeze on, an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit and in a record here. The outline at the
+frozen netlist is derived in the plan's section on size.
+
 .. toctree::
 
    place-1
