@@ -5,6 +5,16 @@ source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc $func_sdc
 
+# Port buffers
+# Every port that switches gets a buffer of its own next to its pin. The buffer command passes over
+# inputs under case analysis in the functional constraints (test_mode, scan_en) and the clocks, whose
+# roots the tree buffers, so the first two get theirs one at a time.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port $case_inputs {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_$port -net_name ${port}_buffered
+}
+
 # Detailed placement
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/check_placement.rpt

@@ -108,13 +108,16 @@ put_macro $state [expr {$centre_column + [width_of $payload] - [width_of $state]
   [expr {$column_bottom + [height_of $payload] + $directory_gap}] MY
 
 # Cursors stacked east of the splitter channel, facing it
+# The cursors are kept apart by two halos, so that M8 straps of the grid run between them. Abutting, the
+# four drew 11 mW through the M9 straps over a 24 um column fed only at its ends.
 set cursors [macros_of fakeram7_64x28]
 set cursor_column [expr {$centre_column + [width_of $payload] + $cursor_channel}]
 set cursor_height [height_of [lindex $cursors 0]]
-set cursor_bottom [expr {$core_bottom + $core_height / 2 - 2 * $cursor_height}]
+set cursor_step [expr {$cursor_height + 2 * $macro_halo}]
+set cursor_bottom [expr {$core_bottom + $core_height / 2 - 2 * $cursor_step + $macro_halo}]
 foreach cursor $cursors {
   put_macro $cursor $cursor_column $cursor_bottom R0
-  set cursor_bottom [expr {$cursor_bottom + $cursor_height}]
+  set cursor_bottom [expr {$cursor_bottom + $cursor_step}]
 }
 
 # ITag table: a pair in the south-east and one in the north-east corner, pins on the lane channel

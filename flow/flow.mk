@@ -10,12 +10,19 @@ FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 FLOW_NETLIST := $(FLOW_BUILD)/synth/invalidation_agent.v
 FLOW_SETTINGS := flow/settings.tcl flow/open.tcl
 FLOW_SDC := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+MODE_SDC := constraints/shift.sdc
 STAMPS := $(FLOW_BUILD)/stamps
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/invalidation_agent.def
+FINAL_GDS := $(FINAL_DIR)/invalidation_agent.gds
+FINAL_NETLIST := $(FINAL_DIR)/invalidation_agent.v
+FINAL_SPEF_DIR := $(FINAL_DIR)
 export FLOW_BUILD
 export FLOW_NETLIST
 
-.PHONY: flow-synth flow-units flow-floorplan flow-global-place flow-stitch flow-place flow-check ci-flow \
-  check-floorplan-selftest FORCE
+.PHONY: flow-synth flow-units flow-floorplan flow-global-place flow-stitch flow-place flow-cts flow-route \
+  flow-final flow-picture signoff flow-check ci-flow \
+  check-floorplan-selftest equiv-selftest FORCE
 
 flow-synth: $(FLOW_NETLIST)
 flow-units: $(FLOW_BUILD)/synth/units.log
@@ -23,6 +30,9 @@ flow-floorplan: $(FLOW_BUILD)/pdn.odb
 flow-global-place: $(FLOW_BUILD)/global_place.odb
 flow-stitch: $(FLOW_BUILD)/scan_stitch.odb
 flow-place: $(FLOW_BUILD)/detail_place.odb
+flow-cts: $(FLOW_BUILD)/cts_repair.odb
+flow-route: $(FLOW_BUILD)/global_route.odb
+flow-final: $(FINAL_GDS)
 flow-check: $(FLOW_BUILD)/detail_place.odb
 	python3 scripts/check_floorplan.py --scan stitched --chains $(FLOW_BUILD)/scan_chains.json $(FLOW_BUILD)/detail_place.def
 
@@ -76,6 +86,10 @@ $(eval $(call layout_stage,global_place,global_place,$(FLOW_BUILD)/scan.odb,flow
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place.odb,constraints/shift.sdc))
 $(FLOW_BUILD)/scan_chains.json: $(FLOW_BUILD)/scan_stitch.odb ;
 $(eval $(call layout_stage,detail_place,detail_place,$(FLOW_BUILD)/scan_stitch.odb,flow/rc.tcl $(FLOW_SDC)))
+$(eval $(call layout_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,flow/rc.tcl $(FLOW_SDC)))
+$(eval $(call layout_stage,cts_repair,cts_repair,$(FLOW_BUILD)/cts.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
+$(eval $(call layout_stage,global_route,global_route,$(FLOW_BUILD)/cts_repair.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
+$(eval $(call layout_stage,detail_route,detail_route,$(FLOW_BUILD)/global_route.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
 
 # Continuous integration: the flow up to placement, then its checks
 # The placed netlist, scan flops in, is proved equal to the RTL, the constraints of every mode and the
@@ -86,12 +100,17 @@ CI_FLOW_DEF := $(FLOW_BUILD)/detail_place.def
 EQUIV_DIR := $(FLOW_BUILD)/equiv
 SIGNOFF_EARLY := build/signoff_early
 
-$(FLOW_BUILD)/detail_place.v: $(FLOW_BUILD)/detail_place.odb ;
+EQUIV_REFERENCE := $(FLOW_BUILD)/synth/reference.v
+EQUIV_OPTIONS := --paired $(EQUIV_REFERENCE)
+EQUIV_INPUTS := $(FLOW_BUILD)/detail_place.v $(FLOW_BUILD)/synth/stages $(FLOW_RTL)
 
-$(eval $(call stamp,equiv,$(FLOW_BUILD)/detail_place.v $(FLOW_RTL) $(EQUIV_FILES),$(EQUIV_VERSION)))
+$(FLOW_BUILD)/detail_place.v: $(FLOW_BUILD)/detail_place.odb ;
+$(EQUIV_REFERENCE): $(FLOW_NETLIST) ;
+
+$(eval $(call stamp,equiv,$(FLOW_BUILD)/detail_place.v $(EQUIV_REFERENCE) $(FLOW_RTL) $(EQUIV_FILES),$(EQUIV_VERSION)))
 $(EQUIV_DIR)/pass: $(STAMPS)/equiv.sha256
 	@rm -f $@
-	$(call run_logged,$(EQUIV) $(EQUIV_DIR) $(FLOW_BUILD)/detail_place.v $(FLOW_BUILD)/synth/stages $(FLOW_RTL),$(EQUIV_DIR).log)
+	$(call run_logged,$(EQUIV) $(EQUIV_OPTIONS) $(EQUIV_DIR) $(EQUIV_INPUTS),$(EQUIV_DIR).log)
 	touch $@
 
 # The sign-off and the floorplan check both run, so that one failure does not hide the other.
@@ -101,6 +120,39 @@ ci-flow: $(FLOW_BUILD)/detail_place.odb $(EQUIV_DIR)/pass
 	python3 scripts/check_floorplan.py --scan stitched --chains $(FLOW_BUILD)/scan_chains.json $(CI_FLOW_DEF) || status=1; \
 	exit $$status
 
+# The equivalence check must find a fault planted in a copy of the placed netlist
+equiv-selftest: $(FLOW_BUILD)/detail_place.odb
+	$(EQUIV_SELFTEST) $(EQUIV_OPTIONS) $(FLOW_BUILD)/equiv_selftest $(EQUIV_INPUTS)
+
 # The floorplan check must fail on a damaged layout
 check-floorplan-selftest: $(FLOW_BUILD)/detail_place.odb
 	python3 scripts/check_floorplan.py --scan stitched --chains $(FLOW_BUILD)/scan_chains.json --selftest $(CI_FLOW_DEF)
+
+# Final layout: the detailed route writes the database, DEF, netlist and parasitics into final/, and
+# KLayout merges the DEF with the kit's cell layouts into the GDS.
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_BUILD)/detail_route.odb ;
+
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+$(eval $(call stamp,gds,$(FINAL_DEF) flow/gds.py,$(KLAYOUT_VERSION)))
+$(FINAL_GDS): $(STAMPS)/gds.sha256
+	$(call run_logged,klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@,$(FINAL_DIR)/gds.log)
+
+# Picture of the routed layout
+flow-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$(FINAL_DIR)/routed.png \
+	  $(PINNED) openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# Sign-off
+# From a clean checkout this builds the layout through GDS, runs the whole sign-off and then the
+# project's own checks (OWN_CHECKS, from scripts/checks.mk). A failing step does not stop the ones after
+# it, and the last line names every step that failed. The steps note their failures in a file, because
+# the sign-off command must stand on a line of its own: make -n runs every line that calls make.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_FAILED := build/make_signoff.failed
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	-@$(MAKE) --no-print-directory flow-final || echo layout >> $(SIGNOFF_FAILED)
+	-@$(PINNED) signoff run signoff/invalidation_agent.toml -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) || echo signoff >> $(SIGNOFF_FAILED)
+	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "make signoff: every step passed"

@@ -8,6 +8,34 @@ foreach master $macro_masters { read_lef $lef_dir/$master.lef }
 foreach lib $slow_libs { read_liberty $lib }
 set_dont_use $dont_use_cells
 
+# Modes and corners from the clock tree on
+# func is timed at both corners and shift, whose scan paths the functional constraints leave out, at the
+# fast corner for hold and the slow one for its 10 ns setup. Constraints are read after the tree is
+# built, so that port budgets count from the registers' mean clock arrival.
+proc read_modes {} {
+  global fast_libs slow_libs func_sdc shift_sdc
+  foreach lib $fast_libs { read_liberty $lib }
+  set ::clock_tree_built 1
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  define_scene func_slow -mode func -liberty $slow_libs
+  define_scene func_fast -mode func -liberty [concat $fast_libs [lsearch -all -inline $slow_libs *fakeram*]]
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty [concat $fast_libs [lsearch -all -inline $slow_libs *fakeram*]]
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Slack of every scene, one line each
+proc report_scenes {file} {
+  file delete $file
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    report_checks -path_delay min_max -scenes $scene -group_path_count 1 -format end >> $file
+  }
+}
+
 proc write_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

@@ -26,6 +26,18 @@ foreach vt {LVT RVT SLVT} {
 foreach master $macro_masters { lappend slow_libs $lib_dir/$master.lib }
 set func_sdc constraints/func.sdc
 
+# Fast corner, 0.77 V and 25 C, for hold from the clock tree on
+# The macros have one typical view, which serves both corners.
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set shift_sdc constraints/shift.sdc
+
 # Cells that placement repair must not use, as in synthesis
 # The sub-unit drives crowd the pins, and the flops other than DFFHQNx1 to x3 and their scan twins
 # SDFHx1 to x3 have no place in the scan plan.
@@ -59,21 +71,39 @@ set pin_layers_vertical {M5 M7}
 
 # Routing
 set signal_layers M2-M7
+set route_adjustment 0.25
 set clock_layers M4-M7
+set route_iterations 64
+
+# Fill after routing, in the threshold flavour of each row's neighbours
+set fill_cells {}
+foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 
 # Power grid
-# Rails reach the M9 straps through stacked vias. M9 has a pitch of 3.6 um per supply so that the 8.36 um
-# wide command state macro gets two straps of each. M8 straps run over the macros only, because over the
-# rows they would cut the rails' stacks to M9. Over a macro each M8 strap is centred on a supply bar of its
-# own net (the bars alternate every 0.384 um), so it blocks no stack from a bar of the other net.
+# M9 straps run over rows and macros alike. At a 3.6 um pitch and 0.96 um wide, every 8.36 um wide
+# command state macro still gets two straps of each supply, and the gap between straps (0.84 um) stays
+# above the 0.5 um that M9 asks beside a strap of 0.5 um and more.
+# M8 straps over the rows are centred on a rail of their own net and kept to 0.4 um, so the stacks from
+# the rails of the other net beside them (0.27 um away) still pass. Six rows apart, with the ground
+# strap three rows above the power strap, they repeat every 1.62 um.
 set rail_width 0.018
-set m9_width 0.8
+set m9_width 0.96
 set m9_pitch 3.6
 set m9_offset 0.5
 set m8_width 0.4
-set m8_pitch 3.072
-set m8_pair_step 1.152
-set m8_first_bar 0.432
+set m8_pitch 1.62
+set m8_power_rail 0.27
+set m8_ground_step 0.81
+set m8_macro_width 0.32
+set m8_macro_clearance 0.1
+
+# Stacked vias
+# Cuts from M8 to M9 at 0.114 um, which the GDS check accepts. A stack onto a macro bar takes at most four
+# columns of cuts: seven left pads of 0.72 um on M7, wider than its 0.64 um, and five a pad of 0.48 um
+# on M5, an even multiple of its 24 nm, which the deck refuses.
+set cut_pitch 0.114
+set rail_stack_columns 2
+set macro_stack_columns 4
 
 # Scan
 set scan_chains 16
@@ -89,6 +119,25 @@ set place_seed 1
 set slew_margin 10
 set cap_margin 10
 set scan_enable_max_fanout 64
+
+# Clock tree
+# LVT buffers only, and no copies of the RTL's clock gates. Wires are estimated as routed on M5, whose
+# resistance is a third of the platform's figure for clocks.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_sink_slew 45
+set sram_clock_pin clk
+
+# Timing repair after the tree
+# The fakeram views ask about 50 ps of hold at their inputs, which hold repair pads like any other end.
+set setup_margin 10
+set hold_margin 5
+
+# Port buffers
+set port_buffer BUFx4f_ASAP7_75t_R
+set case_inputs {test_mode scan_en}
 
 # Reports
 set worst_path_count 40

@@ -61,8 +61,8 @@ reason = "bits 31:10 of the IOMMU completion word are zero (Interface, IOMMU com
 
 [[allow]]
 what = "unread_input"
-names = ["iommu_cmd_data[120]", "iommu_cmd_data[121]", "iommu_cmd_data[122]", "iommu_cmd_data[123]", "iommu_cmd_data[124]", "iommu_cmd_data[125]", "iommu_cmd_data[126]", "iommu_cmd_data[127]"]
-reason = "bits 127:120 of the command word are reserved and ignored (Interface, Command word)"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 23, the widest being TIMEOUT (Interface, Registers)"
 
 [[allow]]
 what = "unread_input"
@@ -73,15 +73,6 @@ reason = "bits 31:27 of the snoop word are reserved and ignored (Interface, Snoo
 what = "unread_input"
 names = ["rp_cpl_data[51]", "rp_cpl_data[52]", "rp_cpl_data[53]", "rp_cpl_data[54]", "rp_cpl_data[55]", "rp_cpl_data[56]", "rp_cpl_data[57]", "rp_cpl_data[58]", "rp_cpl_data[59]", "rp_cpl_data[60]", "rp_cpl_data[61]", "rp_cpl_data[62]", "rp_cpl_data[63]"]
 reason = "bits 63:51 of the root-port completion word are reserved and ignored (Interface, Root-port completion word)"
-
-# Scan ports in use, idle but timed against clk as in shift
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
 
 # Clock and reset ports get the same neighbour driver in use; in shift every
 # port is held to 40% of the 10 ns period outside, as shift.sdc sets
@@ -106,6 +97,34 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.core_busy", "u_register_port.core_ack"]
+reason = "the levels of the four-phase register handshake, each through a two-flop synchronizer into the other domain (Plan, Timing budget)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_core_reset.u_reset_sync.u_stage1", "u_core_reset.u_reset_sync.u_stage2", "u_cfg_reset.u_reset_sync.u_stage1", "u_cfg_reset.u_reset_sync.u_stage2"]
+reason = "asynchronous assertion into each domain's reset synchronizer, released two edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_core_reset.hard_stage", "u_core_reset.reset_stage", "u_cfg_reset.reset_stage"]
+reason = "the test-mode bypass of the reset synchronizer: with test_mode at 0 in func and mbist the bypass mux passes only the synchronizer's output, and the tester drives the reset directly only in scan test"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write", "u_register_port.held_addr", "u_register_port.held_wdata"]
+reason = "the request's write flag, address and data are held in the cfg_clk domain while the request level is high, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+reason = "read data is held in the clk domain from the access's end until the acknowledge falls, and the register port takes it on the synchronized acknowledge"
 
 # Coverage
 [[coverage.exclude]]
