@@ -12,7 +12,16 @@ place-2    58263aa   detailed placement    +36.3      0       -3.6   n/a      n/
 place-3    212384a   detailed placement    +2.6       0       -8.5   n/a      n/a   21,410 placed
 place-4    103b361   detailed placement    +13.9      0       -8.5   n/a      n/a   21,504 placed
 place-5    f286378   detailed placement    -2.8       -5.4    -9.4   n/a      n/a   21,539 placed
+route-1    7d44b81   GDS                   +71.7      0       +7.3   0        36    21,909 routed
+route-2    7d44b81   GDS                   +48.7      0       +7.3   0        0     21,906 routed
+route-3    7d44b81   GDS                   +31.9      0       +6.9   0        0     21,904 routed
 ========== ========= ===================== ========== ======= ====== ======== ===== =================
+
+From route-1 on, timing is sign-off's on the extracted layout, the worst of
+every mode and corner, DRC counts the markers of rules that stock blocks do not
+break, and area is the cells and macros as placed. The route runs were made on
+7d44b81 with the layout stages and grid of their records, before those were
+committed.
 
 The bench, mutant and model runs are in the records below.
 
@@ -32,6 +41,10 @@ frozen netlist is derived in the plan's section on size.
    place-3
    place-4
    place-5
+   grid-1
+   route-1
+   route-2
+   route-3
    bench-1
    mutants-1
    bench-2
