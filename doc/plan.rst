@@ -155,12 +155,24 @@ The power grid has the kit's M1 and M2 rails, vertical M9 straps over them with
 stacked vias down to the rails, and horizontal M8 straps. The macros' M4 supply
 pins run parallel to M8, so a macro between two M8 straps would get no via (a
 6 um tall cursor macro always would). Every macro therefore gets M9 straps
-across it, at least two for each supply, with stacked vias down to its M4 pins;
-the 8.36 um wide command state macro needs a pitch of about 4 um over it. The
-block's supply pins are the M9 straps. The strap pitch is set by static IR drop
-within 3% per rail, with the macro powers of the requirements (1.2 mW for each
-256x64 and 64x256, 0.3 mW for each 64x28, 0.6 mW for the 256x32 and 2.0 mW for
-the 256x128) and the sustained workload's activity.
+across it, at least two for each supply, with stacked vias down to its M4 pins.
+The M9 straps are 0.96 um wide every 3.6 um over rows and macros alike, which
+gives the 8.36 um wide command state macro two of each supply. Over the rows,
+0.4 um M8 straps lie on a rail of their own net every 1.62 um, so the stacks
+from the other net's rails beside them still pass, and over a macro an M8 strap
+lies on each of its supply bars. A stack has at most four columns of cuts,
+because wider ones left M7 and M5 pads wider than those layers allow.
+
+The block's supply pins are the M9 straps. Static IR drop must stay within 3%
+per rail, with the macro powers of the requirements (1.2 mW for each 256x64
+and 64x256, 0.3 mW for each 64x28, 0.6 mW for the 256x32 and 2.0 mW for the
+256x128) and the sustained workload's activity. The die's bump map is not part
+of the requirements, so the drop is computed with bumps assumed on a 50 um grid
+for each supply, power and ground columns 25 um apart and centred on the block,
+each 16 um pad feeding the M9 straps of its net beneath it. The supply points
+in the sign-off configuration are generated from the final DEF by
+``flow/power_sources.py``. A denser or sparser bump map than this changes the
+drop, whose margin is small (route-3: 2.76% on VDD, 2.59% on VSS).
 
 Clocks
 ------
@@ -168,8 +180,11 @@ Clocks
 The clock enters at the north edge. The SRAM clock pins are taken off the
 macro tree and balanced with the register tree, because a separate macro tree
 clocked the SRAMs well ahead of their flops and cost many hold buffers on the
-macro inputs. Clock gates sit on the busy map rows, the queue links and the
-outstanding counts, and take ``scan_en`` on their test enable.
+macro inputs. The tree is built for the flops alone, and each SRAM clock pin is
+then hung on the nearest leaf of the register tree, whose driver becomes a
+BUFx12f so that the macro's pin load keeps the clock slew within 60 ps. Clock
+wires are estimated on M5. Clock gates sit on the busy map rows, the queue links
+and the outstanding counts, and take ``scan_en`` on their test enable.
 
 Timing budget
 -------------
