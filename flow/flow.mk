@@ -148,11 +148,13 @@ flow-picture: $(FINAL_DEF)
 # it, and the last line names every step that failed. The steps note their failures in a file, because
 # the sign-off command must stand on a line of its own: make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check compares.
+SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := build/make_signoff.failed
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	-@$(MAKE) --no-print-directory flow-final || echo layout >> $(SIGNOFF_FAILED)
-	-@$(PINNED) signoff run signoff/invalidation_agent.toml -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) || echo signoff >> $(SIGNOFF_FAILED)
+	-@$(PINNED) signoff run signoff/invalidation_agent.toml -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || echo signoff >> $(SIGNOFF_FAILED)
 	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"
