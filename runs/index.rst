@@ -16,6 +16,7 @@ route-1    7d44b81   GDS                   +71.7      0       +7.3   0        36
 route-2    7d44b81   GDS                   +48.7      0       +7.3   0        0     21,906 routed
 route-3    7d44b81   GDS                   +31.9      0       +6.9   0        0     21,904 routed
 signoff-1  b56f656   whole sign-off        +31.9      0       +6.9   0        0     21,725 sign-off
+signoff-2  42628ef   SIGNOFF PASS          +31.9      0       +6.9   0        0     21,725 sign-off
 ========== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -47,6 +48,7 @@ frozen netlist is derived in the plan's section on size.
    route-2
    route-3
    signoff-1
+   signoff-2
    bench-1
    mutants-1
    bench-2
