@@ -5,7 +5,7 @@ CONFIG := signoff/invalidation_agent.toml
 
 .PHONY: all bench lint model ci ci-bench signoff clean
 
-all: flow-place
+all: flow-final
 
 include tools/tools.mk
 include flow/flow.mk
