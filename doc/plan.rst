@@ -273,7 +273,11 @@ The outline follows from the flat netlist of the frozen RTL. Cells take
 11,140 um\ :sup:`2`, so 52% utilization needs a core of 40,398 um\ :sup:`2`.
 At a width of 1.6 times the height, on the row and site grid, the core is
 254.9 x 158.5 um and the die 257.0 x 160.7 um (41,290 um\ :sup:`2`). This is
-the outline of the layout from the freeze on.
+the outline of the layout from the freeze on. The layout settings hold it as
+figures (die 257.04 x 160.65 um, core 254.88 x 158.49 um inside a 1.08 um
+margin), so a later netlist or an ECO never moves it, and utilization is a
+measured figure from then on. The floorplan check holds the die to these
+figures and to a width of 1.6 times the height.
 
 Pipelines
 ---------

@@ -30,23 +30,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline
-# The die is width_over_height times as wide as it is tall, and the core inside the margin holds the
-# cells after scan replacement and the macros at the planned utilization.
-foreach lib [$db getLibs] {
-  set found [$lib findSite $site]
-  if {$found ne "NULL"} { set site_object $found }
-}
-set site_width [um [$site_object getWidth]]
-set row_height [um [$site_object getHeight]]
-set need [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set ratio $width_over_height
+# Outline, as fixed at the RTL freeze
 set margin $core_margin
-set die_height [expr {(2 * $margin * ($ratio + 1) + sqrt(4 * $margin**2 * ($ratio + 1)**2 - 4 * $ratio * (4 * $margin**2 - $need))) / (2 * $ratio)}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round(($ratio * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

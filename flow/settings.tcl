@@ -44,9 +44,12 @@ set shift_sdc constraints/shift.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICGx*DC_*}
 
 # Floorplan
-set utilization 0.52
-set width_over_height 1.6
+# The outline was fixed at the RTL freeze, from the frozen netlist at 52% utilization (Plan, section Size).
+# It stays put through any later netlist, so utilization is a measured figure from here on.
+set die_width 257.040
+set die_height 160.650
 set core_margin 1.08
+set width_over_height 1.6
 set site asap7sc7p5t
 set synchronizer_modules {sync_cell* reset_sync*}
 set edge_gap 14.0

@@ -248,6 +248,10 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
     ratio = float(settings['width_over_height'])
     check(abs(width / height - ratio) <= 0.01 * ratio,
           f'outline {width:.2f} x {height:.2f} um, width over height {width / height:.3f} (target {ratio})')
+    fixed = (0.0, 0.0, float(settings['die_width']), float(settings['die_height']))
+    check(all(abs(a - b) < 0.0005 for a, b in zip(die, fixed)),
+          f'outline {width:.3f} x {height:.3f} um at the origin, as fixed at the freeze '
+          f'({fixed[2]:.3f} x {fixed[3]:.3f} um)')
     check(floorplan['die'] == die, 'the floorplan and the layout have one outline')
 
     # Utilization
@@ -256,11 +260,9 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
     missing = sorted({c[1] for c in design['components'] + floorplan['components'] + floorplan['unplaced']
                       if c[1] not in sizes})
     check(not missing, 'every master has a LEF size' + (f' (missing {missing[:5]})' if missing else ''))
-    target = float(settings['utilization'])
     at_floorplan, core_area = utilization_of(floorplan, settings, sizes, twins=True)
-    check(abs(at_floorplan - target) <= tolerance,
-          f'utilization at the floorplan {100 * at_floorplan:.2f}% of a {core_area:.0f} um2 core '
-          f'(target {100 * target:.0f}% within {100 * tolerance:.1f} points)')
+    if report:
+        print(f'note  utilization at the floorplan {100 * at_floorplan:.2f}% of a {core_area:.0f} um2 core (measured)')
     placed, _ = utilization_of(design, settings, sizes, twins=False)
     check(at_floorplan - tolerance <= placed <= at_floorplan + growth,
           f'utilization of the layout {100 * placed:.2f}% (at most {100 * growth:.1f} points over the floorplan)')
@@ -450,6 +452,8 @@ def damages(text):
     rotated = macro.group(0)[:-len(macro.group(5)) - 2] + 'S ;'
     die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
     wide = f'DIEAREA ( {die.group(1)} {die.group(2)} ) ( {int(int(die.group(3)) * 1.1)} {die.group(4)} )'
+    larger = (f'DIEAREA ( {die.group(1)} {die.group(2)} ) ( {int(int(die.group(3)) * 1.05)} '
+              f'{int(int(die.group(4)) * 1.05)} )')
     pin = re.search(r'^    - (iommu_\S+) \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \)', text, re.M | re.S)
     moved_pin = pin.group(0).replace(f'( {pin.group(2)} {pin.group(3)} )',
                                      f'( {int(die.group(3)) // 2} {die.group(4)} )')
@@ -467,6 +471,7 @@ def damages(text):
         ('no placement blockage', re.sub(r'^    - PLACEMENT RECT .*\n', '', text, count=1, flags=re.M)),
         ('row through the keep-out', text.replace(row.group(0) + '\n', row.group(0) + '\n' + monitor_row, 1)),
         ('die ten percent wider', text.replace(die.group(0), wide, 1)),
+        ('die five percent larger at the same shape', text.replace(die.group(0), larger, 1)),
         ('IOMMU pin on the north edge', text.replace(pin.group(0), moved_pin, 1)),
         ('signal pin on M8', text.replace(pin.group(0), re.sub(r'\+ LAYER M\d', '+ LAYER M8', pin.group(0)), 1)),
         ('supply strap on M5', re.sub(r'(ROUTED|NEW) M9 ', r'\1 M5 ', text, count=1)),
@@ -534,10 +539,9 @@ def main():
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--lef-dir', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'),
                                                          'platforms/asap7/lef'))
-    # The floorplan sizes the core for the target and rounds it to whole rows and sites, which moves the
-    # utilization by under 0.2 points on this die, so half a point catches a wrong size or a lost macro.
+    # Detailed placement may only round cell sizes down by a little against the floorplan.
     parser.add_argument('--tolerance', type=float, default=0.005,
-                        help='distance of the floorplan utilization from its target')
+                        help='shrink of the utilization from the floorplan to the layout')
     # Placement repair added 0.1 to 1 point in the runs so far, so more than two points means runaway repair.
     parser.add_argument('--growth', type=float, default=0.02,
                         help='growth of the utilization from the floorplan to the layout')

@@ -78,3 +78,10 @@ max = 4.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 29999
+
+# Outline fixed at RTL freeze: 52% utilization of the frozen netlist, width 1.6 times height,
+# die 257.0 x 160.7 um
+[[goal]]
+figure = "die_area_um2"
+min = 41200
+max = 41400
