@@ -24,3 +24,9 @@ SIMULATION_VERSION := $(shell poppy --version 2>/dev/null | head -1)
 SCAN_FLUSH = $(PINNED) bash tools/scan_flush.sh
 FOURSTATE_CONTROLS = $(PINNED) bash tools/fourstate_controls.sh
 FOURSTATE_BENCH = $(PINNED) bash tools/fourstate.sh
+
+# Every tool that the flow, the checks and CI call, found on PATH before anything runs
+TOOLS_NEEDED := gatesyn laypnr eqcheck poppy openroad klayout verilator signoff python3
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
