@@ -31,4 +31,10 @@ clean:
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_bench
 
-ci: ci-bench ci-flow
+# Both halves run, so that one failure does not hide the other, and the last line names what failed.
+ci: tools-present
+	@failed=; \
+	$(MAKE) --no-print-directory ci-bench || failed="$$failed ci-bench"; \
+	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
+	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
+	echo "make ci: every step passed"
