@@ -2,10 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, against the requirements and
-the plan alone. Each finding below gives the case that failed, its severity,
-the fix now in the plan, and the test or run that covers it. Bench runs are
-named by their plusargs (``test=filter``), and the directed tests inside them
-carry the finding's id in a comment.
+the plan alone. Bench runs are named by their plusargs (``test=filter``), and
+the directed tests inside them carry the finding's id in a comment.
 
 First review
 ------------

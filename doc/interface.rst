@@ -4,9 +4,7 @@ Invalidation agent interface
 The agent takes invalidation commands and snoops from the IOMMU, sends PCIe
 Invalidate Requests to the root port's TLP arbiter, takes the Invalidation
 Completions back and answers each command with one completion to the IOMMU.
-Software sets it up through a register port. This page gives every bit seen at
-the ports and registers, and the outcome wherever two requests can meet on one
-address or resource.
+Software sets it up through a register port.
 
 Ports
 -----
@@ -185,11 +183,11 @@ Splitting
 
 A command that is not filtered joins its function's queue. The commands of one
 function are split one after another in the order they were taken. A command's
-range is cut, from its first page upwards, into naturally aligned pieces: each
+range is cut, from its first page upwards, into naturally aligned pieces. Each
 piece is the largest 2\ :sup:`k` pages such that its first page is a multiple
 of 2\ :sup:`k` and 2\ :sup:`k` is not more than the pages left. For example,
 pages 0x3 to 0x12 (count 16) give pieces of 1 page at 0x3, 4 at 0x4, 8 at
-0x8 and 2 at 0x10 and 1 at 0x12.
+0x8, 2 at 0x10 and 1 at 0x12.
 
 Functions that have a queued command and a free ITag take turns in round-robin
 order. Each piece gets the lowest free ITag of its function, and one descriptor
@@ -272,7 +270,7 @@ timeout has passed). The enable also waits inside the agent until no piece of
 the function is left between its pick and the root port.
 
 Writing FUNCTION[f] with bit 16 set, while the function is disabled, starts its
-enable: all 32 ITags of the function are made free and their entries cleared,
+enable. All 32 ITags of the function are made free and their entries cleared,
 and only then does bit 16 read 1. Bit 17 reads 1 in between. Writing bit 16 as
 0 disables the function at once. The requester ID is written in both cases and
 is used from the next completion on.
@@ -316,13 +314,13 @@ Function disabled in mid-traffic
   piece of it is picked, and new commands for it end with error. Pieces that
   were picked before the write may still be sent. Its live commands
   are marked timed out within two ticks and complete as timed out. This
-  holds even if the function is enabled again in between: while any tag
-  is live, an enable that follows a disable waits until the timeout scan
+  holds even if the function is enabled again in between, because while any
+  tag is live, an enable that follows a disable waits until the timeout scan
   has made a whole pass after the disable (at most two ticks), and bit 17
   reads 1 meanwhile.
 
 BIST start while busy
-  A start written while STATUS.idle is 0, or while BIST runs, is refused:
+  A start written while STATUS.idle is 0, or while BIST runs, is refused.
   STATUS bit 4 is set and nothing else happens. The next accepted start clears
   it. A command, snoop or completion offered at a port in the cycle that the
   start is decided makes STATUS.idle 0, so the start is refused and the offer

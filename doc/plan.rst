@@ -14,17 +14,17 @@ Invalidation Completion for it is in.
 The block is ``invalidation_agent``, in ASAP7 at 900 MHz, with about 50,000
 standard cells and 14 SRAM macros, memory BIST and full scan. It is laid out
 flat as one level. What is seen at its ports and registers is specified in the
-interface specification; this document covers how the block is built.
+interface specification.
 
 Clocks, resets and modes
 ------------------------
 
-========== ========== ============ ============ ==========
-clock      port       func         mbist        shift
-========== ========== ============ ============ ==========
-``clk``    ``clk``    1.111 ns     1.111 ns     10 ns
+=========== =========== ============ ============ ==========
+clock       port        func         mbist        shift
+=========== =========== ============ ============ ==========
+``clk``     ``clk``     1.111 ns     1.111 ns     10 ns
 ``cfg_clk`` ``cfg_clk`` 10 ns, async 10 ns, async not used
-========== ========== ============ ============ ==========
+=========== =========== ============ ============ ==========
 
 ``cfg_clk`` clocks only the register port's own side of the handshake. In
 ``shift`` (``test_mode`` and ``scan_en`` at 1) the test clock mux clocks those
@@ -35,7 +35,7 @@ drive every macro pin and every functional port holds ready and valid low.
 Each domain has one active-low reset. It is asserted asynchronously into a
 two-flop reset synchronizer and released through it, and two plain flops follow
 the synchronizer. The synchronous reset that reaches the rest of the domain
-therefore both rises and falls on a clock edge: an asynchronous assertion that
+therefore both rises and falls on a clock edge. An asynchronous assertion that
 fell just before an edge could otherwise reach some of the 11,000 flops before
 their setup time and others after it, and let an output register capture a
 half-reset word (for example ``iommu_cpl_valid`` at 1 with a zero tag). In
@@ -108,7 +108,7 @@ the function enables, the outstanding count of each tag (256 x 6) and the live,
 split-done and timed-out bits.
 
 The command state and payload macros share a four-cycle frame. Commands are
-written in three of its cycles, and the fourth is the only read slot: the
+written in three of its cycles, and the fourth is the only read slot. The
 timeout scan reads command state in it and the splitter's head load reads the
 payload in it. This is why the command port takes at most three commands in any
 four cycles.
@@ -147,9 +147,9 @@ edge (M4), and each macro is turned so that this edge faces its logic.
   blockage, no rows and routing blockages on M1 to M4. It falls at the west end
   of the east band, where the ITag macros would otherwise stand.
 
-Pins: IOMMU on the west edge, root port on the east edge between the ITag pairs,
-and the register port, clocks, resets, test and scan on the north edge. Signals
-use M1 to M7.
+The IOMMU pins are on the west edge, the root-port pins on the east edge
+between the ITag pairs, and the register port, clocks, resets, test and scan
+pins on the north edge. Signals use M1 to M7.
 
 The power grid has the kit's M1 and M2 rails, vertical M9 straps over them with
 stacked vias down to the rails, and horizontal M8 straps. The macros' M4 supply
@@ -199,7 +199,7 @@ Port inputs have 60% of the period (667 ps) on the IOMMU ports and 50%
 (555 ps) on the root-port ports, so every port is registered at once and no
 port input feeds a macro or a wide compare in its first cycle. The one
 combinational path from an input to an output is ``iommu_snoop_valid`` to
-``iommu_cmd_ready``, which the interface requires; it has 20% of the period and
+``iommu_cmd_ready``, which the interface requires. It has 20% of the period and
 holds one gate. The register port has 50% of ``cfg_clk`` outside. Its crossings
 are a four-phase handshake with two-flop synchronizers on the request and
 acknowledge levels, and the data that they qualify is held stable, so those
@@ -209,17 +209,17 @@ synchronous paths.
 Test
 ----
 
-Scan: every flop but those of the synchronizers is replaced by a scan flop after
+For scan, every flop but those of the synchronizers is replaced by a scan flop after
 the floorplan and stitched by location after global placement into 16 chains,
 whose lengths differ by at most 10%. ``scan_in`` and ``scan_out`` are on the
 north edge. ASAP7's scan flop has only an inverted output, so the chains invert,
 and the scan description says where. Clock gates take ``scan_en`` on their test
 enable. In ``shift`` the crossings between the register-port flops and the core
 are ordinary ``clk`` paths, because both run on ``clk`` through the test clock
-mux; they are timed without exceptions there, so that capture hold between the
+mux. They are timed without exceptions there, so that capture hold between the
 two groups is checked and repaired.
 
-MBIST: a register write starts the controller, which runs March C- (10
+For MBIST, a register write starts the controller, which runs March C- (10
 operations a word) over four groups in turn, with at most four macros active at
 once for the grid's sake: directory (4 x 256 words), ITag table (4 x 64),
 cursors (4 x 64), command state and payload (2 x 256). That is 6,400 operation
@@ -237,7 +237,7 @@ Size
 The counts below are from synthesis at the slow corner of the RTL frozen at
 commit 103b361, with ``MATCH_LANES`` = 32, by the synthesis script of commit
 0b1b8c5. The unit column comes from a build that keeps each unit a module
-(``make flow-units``); the flat build that the layout takes has 57,785 cells,
+(``make flow-units``). The flat build that the layout takes has 57,785 cells,
 of which 14,812 are registers, because some logic is shared over the unit
 borders there. Each SRAM wrapper with its collar is counted with the unit that
 owns the memory.
@@ -378,18 +378,18 @@ free ITag.
 The busy map takes one row write a cycle, and each 32-bit row sits behind its
 own clock gate. Each row is read, cleared and set once and then loaded, in the
 order release, waiting reservation, new reservation, discard, init. The rows
-have no reset: after every core reset a sweep clears one row a cycle over 64
+have no reset. After every core reset a sweep clears one row a cycle over 64
 cycles, before any function can be enabled.
 
 At the head of the allocator's record queue:
 
-- a piece whose command is timed out is discarded and its ITag cleared,
+- A piece whose command is timed out is discarded and its ITag cleared,
   without waiting for descriptor space (a mark in the same cycle stops the
-  allocate at once, and the discard follows a cycle later);
-- a piece of a live command becomes an allocate operation once the message
+  allocate at once, and the discard follows a cycle later).
+- A piece of a live command becomes an allocate operation once the message
   builder has room, and is handed to the builder in the cycle its entry is
-  written;
-- the last record of a timed-out command queues an orphan operation, and the
+  written.
+- The last record of a timed-out command queues an orphan operation, and the
   last record of any other command sets its allocation-done flag.
 
 A mark from the timeout scan queues an orphan operation only if the command's
@@ -455,13 +455,13 @@ Retirement and timeout
 
 Retirement keeps, for each tag, the live, split-done and timed-out bits and a
 6-bit outstanding count, each count behind its own clock gate and written only
-through one count port. The count is not cleared at the take: a timed-out
+through one count port. The count is not cleared at the take. A timed-out
 command's marker writes it to zero, and a sweep after every core reset zeroes
 all counts while the directory sweep holds the ports closed. Verdicts are held
 in the cycles in which the splitter pops a queue, so a push and a pop never
-meet on the function queues. The count table has one read port: in a pick cycle it
-serves the pick, and otherwise it takes one entry from the retirement FIFO, so
-the FIFO drains three entries a frame. A free that brings the count to zero on
+meet on the function queues. The count table has one read port. In a pick
+cycle it serves the pick, and otherwise it takes one entry from the retirement
+FIFO, so the FIFO drains three entries a frame. A free that brings the count to zero on
 a split, live command that is not timed out queues a done completion. A marker
 queues the timed-out completion. A filtered or error verdict queues its
 completion directly, and an error changes no tag state because the command was
@@ -543,6 +543,6 @@ What the models found, and what their writing settled:
   orphan operation takes its slot only with one entry free beyond those
   promised, and the completion check counts markers in flight.
 - When a timed-out head is popped while its head load is in flight, the load is
-  cancelled; otherwise the next pick cuts the popped command's range.
+  cancelled. Otherwise the next pick cuts the popped command's range.
 - A timed-out head is popped without a piece even when its function has a free
   ITag, and orphan operations take the allocator's row slot ahead of allocations.

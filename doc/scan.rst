@@ -34,7 +34,8 @@ port             dir   width   in shift
 other inputs     in            any value, they reach only functional inputs of flops
 ================ ===== ======= ======================================================
 
-The ``shift`` mode constraints time this setup. They hold ``test_mode`` at 1
+The shift mode's constraints (``constraints/shift.sdc``, and a copy that
+stands alone in the hand-off) time this setup. They hold ``test_mode`` at 1
 and ``cfg_clk`` at 0, and leave ``scan_en`` free, so that both the shift paths
 and the capture paths are timed, hold included. Every port has 40% of the
 10 ns period outside (4 ns) for setup and nothing for hold. Clock uncertainty
@@ -44,6 +45,10 @@ In a capture cycle (``scan_en`` at 0, ``test_mode`` still 1) every flop takes
 its functional input. The register-port flops stay on ``clk``, and the reset
 synchronizers are bypassed so that ``rst_n`` and ``cfg_rst_n`` reach the
 domains directly.
+
+In use and during the memory BIST, ``test_mode`` and ``scan_en`` are 0. Every
+flop then takes its functional input, the register-port flops run on
+``cfg_clk``, and ``scan_out`` follows the last flop of each chain.
 
 Clock gates
 -----------
@@ -96,7 +101,11 @@ Scan description
 The stitching stage writes ``scan_chains.json`` into the layout's build folder
 (``build/flow/scan_chains.json``). It is generated with the layout and not kept
 in the repository. Instance names are those of the netlist, without the
-escapes that the database puts before brackets.
+escapes that the database puts before brackets. For the die's test
+integration, ``make handoff`` writes ``build/handoff/invalidation_agent_scan.json``
+with the other views. It holds the chains as traced on the routed layout,
+checked flop by flop against this description, with every chain's ports,
+length and flops in order with their inversions.
 
 ======================= ==============================================================
 key                     content
@@ -130,3 +139,7 @@ the chain's length and inverted as the description says. Both checks have
 self-tests that break a chain, unbalance the lengths or falsify the description
 and must fail. ``make own-checks`` runs both with the project's other checks,
 and ``make own-selftests`` runs their self-tests.
+
+No test patterns have been generated for the chains, so their fault coverage
+is not known. The macros are in no chain, and their own test is the memory
+BIST (BIST description).

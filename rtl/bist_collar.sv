@@ -1,7 +1,7 @@
-// BIST collar of one macro. The controller's bus is registered here, next to the macro, and
-// replaces every address, data and enable pin while the macro is selected. The functional side
-// passes through the mux alone. Read data is compared with the registered pattern in the cycle
-// after each BIST read and a mismatch sets the sticky fail bit.
+// BIST collar of one macro. It registers the controller's bus next to the macro and, while the
+// macro is selected, drives every address, data and enable pin from it, so a functional path passes
+// the mux alone. Read data is compared with the expected pattern one cycle after each BIST read,
+// and a mismatch sets the sticky fail bit.
 module bist_collar #(
   parameter int ADDR_WIDTH = 8,
   parameter int DATA_WIDTH = 64

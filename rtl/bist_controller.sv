@@ -1,7 +1,7 @@
-// Memory BIST controller. A start runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
-// r0) over four groups of macros in turn, one operation a cycle on a bus shared by every collar,
-// with only the current group selected. After the last read has been compared we pulse reinit to
-// reset the core and then set done. Every output is a register; busy is the active flop itself.
+// After a start, the memory BIST controller runs March C- over the four macro groups in turn. It
+// issues one operation a cycle on a bus shared by every collar, with only the current group
+// selected. Once the last read is compared, it pulses reinit to reinitialize the core and then sets
+// done.
 module bist_controller (
   input  logic        clk,
   input  logic        reset,

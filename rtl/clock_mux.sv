@@ -1,5 +1,4 @@
-// Test clock mux from kit cells, so that case analysis on select cuts the other
-// clock; a behavioural mux was mapped to a complex gate that passed both clocks.
+// Test clock mux
 module clock_mux (
   input  logic clk0,
   input  logic clk1,
@@ -9,6 +8,8 @@ module clock_mux (
 
   logic select_n;
 
+  // Kit cells, so that case analysis on select cuts the other clock. A behavioural mux was
+  // mapped to a complex gate that passed both clocks.
   INVx1_ASAP7_75t_R u_select_inverter (
     .A (select),
     .Y (select_n)

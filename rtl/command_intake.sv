@@ -1,8 +1,7 @@
-// Command and snoop intake.
-// Both IOMMU input ports are registered at once. In the next cycle a command is checked for
-// rejection and, when it passes, taken (the take outputs are registered, so the take is two cycles
-// after the port transfer), and its directory lookup is queued behind any snoop taken in the same
-// cycle. Commands are never taken at the port in phase 1, so no take falls in phase 3.
+// The command intake registers both IOMMU input ports at once and checks each command for rejection
+// in the next cycle. A command that passes is taken two cycles after its port transfer, and its
+// directory lookup is queued behind any snoop of the same cycle. No command is taken at the port in
+// phase 1, so no take falls in phase 3.
 module command_intake
   import ia_pkg::*;
 (

@@ -1,8 +1,8 @@
-// Command retirement: outstanding counts per tag and the completion queue to the IOMMU.
-// The count of a tag goes up at each piece picked and down at each freed ITag leaving the
-// retirement FIFO. A command whose last piece was picked completes as done when its count returns
-// to zero, unless it was marked timed out; then only its orphan marker completes it. Every
-// completion of a taken command moves its tag from live to queued until the IOMMU takes it.
+// Command retirement keeps the outstanding count of every tag and the completion queue to the
+// IOMMU. A count rises at each piece picked and falls at each freed ITag that leaves the retirement
+// FIFO. A split command completes as done when its count returns to zero, while a command marked
+// timed out completes only through its orphan marker. Each completion moves its tag from live to
+// queued until the IOMMU takes it.
 module command_retirement
   import ia_pkg::*;
 (

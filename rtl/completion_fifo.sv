@@ -1,8 +1,7 @@
-// Retirement FIFO of the completion matcher. A freed row arrives as one group
-// (tags of all 32 entries and a mask of the entries to push) and an orphan
-// marker as a group of one. Group registers hold them in order, and the head
-// group pushes its lowest masked entry into the 64-entry FIFO each cycle. The
-// oldest entry waits in an output register, so retirement starts from a flop.
+// Retirement FIFO of the completion matcher. A freed row arrives as one group of 32 tags with a
+// mask of the entries to push, and an orphan marker as a group of one. Group registers keep them in
+// order, and the head group pushes its lowest masked entry a cycle into the 64-entry FIFO, whose
+// oldest entry waits in an output register.
 module completion_fifo #(
   parameter int GROUPS = 3
 ) (

@@ -1,14 +1,10 @@
-// Completion matcher. A root-port completion is registered, its requester ID
-// is compared with every enabled function in the next cycle and encoded in
-// the one after, and it then reads the function's ITag row from all four
-// macros in the first row slot of the frame, while allocate, orphan and init
-// operations from the allocator read in the second slot. The lanes update the
-// row in the cycle after the read, the row is registered and written back,
-// and a second operation on the same function takes the registered row
-// instead of the stale macro data. Freed entries push their command tag into
-// the retirement FIFO, and a completion is only accepted while the FIFO has
-// room for 32 entries for it and for what every earlier completion can still
-// push (at most its vector's bit count).
+// The completion matcher applies each root-port completion to the ITag row of its function. The
+// requester ID is compared with every enabled function and encoded, and the row is read from all
+// four macros in the frame's first row slot, with allocate, orphan and init operations in the
+// second. The lanes update the row a cycle later, a second operation on the same function takes the
+// registered row, and freed entries push their tags into the retirement FIFO. A completion is
+// accepted only while the FIFO has room for 32 entries beyond what earlier completions can still
+// push.
 module completion_matcher #(
   parameter int MATCH_LANES = 32
 ) (

@@ -1,8 +1,7 @@
-// Per-function command queues as linked lists over tags.
-// Each function keeps a head and a tail tag and every tag a next link, so the 64 queues share the
-// 256 tags without a fixed depth. A push and a pop never fall in one cycle, so both share one
-// function port, one tail read and one head write bus. Every link, head and tail register has a
-// clock gate of its own in place of a load multiplexer.
+// Command queues of the 64 functions, kept as linked lists over the 256 tags with no fixed depth.
+// Each function has a head and a tail tag and every tag a next link. A push and a pop never fall in
+// one cycle, so they share one function port, and every link, head and tail register has its own
+// clock gate.
 module function_queues (
   input  logic         clk,
   input  logic         reset,

@@ -1,3 +1,4 @@
+// Sizes, word layouts and register map
 package ia_pkg;
 
   // sizes

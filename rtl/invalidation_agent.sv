@@ -1,4 +1,4 @@
-// Device-TLB invalidation agent: structural top level.
+// Device-TLB invalidation agent, top level
 module invalidation_agent #(
   parameter int MATCH_LANES = 32
 ) (

@@ -1,12 +1,8 @@
-// ITag allocator. It keeps the busy map of the 32 ITags of every function,
-// reserves the lowest free ITag for each picked piece, and runs the queue of
-// the splitter's records. The head piece is written into the ITag row by an
-// allocate operation and then handed to the message builder, or discarded
-// when its command has timed out or its function is disabled, and the last
-// record of a timed-out command queues the command's orphan operation. Marks
-// that come after the last record queue their orphan operation directly, and
-// a function enable sends the init operation that clears the row. The busy
-// map takes one row update a cycle, through a clock gate per row.
+// The ITag allocator keeps the busy map of every function's 32 ITags and reserves the lowest free
+// one for each picked piece. At the head of its record queue a piece is written into the ITag row
+// and handed to the message builder, or discarded when its command has timed out or its function is
+// disabled. It also sends the orphan operation of each timed-out command and the init operation of
+// each function enable, and the busy map takes one row update a cycle.
 module itag_allocator (
   input  logic         clk,
   input  logic         reset,

@@ -1,8 +1,7 @@
-// One lane of the ITag row update. A lane holds ENTRIES row entries and
-// updates one of them per cycle (the one whose load bit is set), from the
-// macro read data or, for the second operation of a frame on the same
-// function, from its own registered entry. Entry bits: 0 valid, 1 orphan,
-// 9:2 command tag, 13:10 completions counted so far.
+// One lane of the ITag row update. Each cycle it updates the entry whose load bit is set, from the
+// macro read data or, for the second operation of a frame on the same function, from its own
+// registered entry. An entry holds valid (bit 0), orphan (bit 1), the command tag (9:2) and the
+// completions counted (13:10).
 module matcher_lane #(
   parameter int ENTRIES = 1
 ) (

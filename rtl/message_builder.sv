@@ -1,7 +1,7 @@
-// Builds the Invalidate Request descriptor of each piece and offers it on the
-// root-port descriptor port through a two-entry skid buffer. The requester ID
-// is taken from the function table when the piece arrives, and the range is
-// encoded into the address with the PCIe size bit.
+// The message builder turns each allocated piece into an Invalidate Request descriptor and offers
+// it on the root-port descriptor port through a two-entry skid buffer. The requester ID is taken
+// from the function table when the piece arrives, and the range is encoded into the address with
+// the PCIe size bit.
 module message_builder (
   input  logic          clk,
   input  logic          reset,

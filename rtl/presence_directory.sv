@@ -1,8 +1,8 @@
-// PASID presence directory over four single-port banks.
-// A lookup reads its word in the cycle it is accepted, the bit is tested in the next cycle and a
-// snoop that found its bit clear writes the word back one cycle later. A lookup whose word has that
-// write still pending takes the pending word instead of the macro data. Clears and the reset sweep
-// write whole words and run only while no lookup is in flight.
+// The PASID presence directory holds a bit for each function and bucket in four single-port banks.
+// A lookup reads its word when accepted, tests the bit a cycle later, and a snoop that found its
+// bit clear writes the word back in the cycle after that. A lookup whose word has that write
+// pending takes the pending word. Clears and the reset sweep write whole words, and only while no
+// lookup is in flight.
 module presence_directory
   import ia_pkg::*;
 (

@@ -1,9 +1,9 @@
-// Range splitter: cuts the head command of each function queue into aligned power-of-two pieces.
-// One pick is made per frame, in phase 0, round robin over the functions that can take a piece or
-// whose head command is timed out. The pick reads the function's cursor in phase 1, the piece is cut
-// in phase 3 and the cursor is written back in phase 0 of the next frame, before the next read.
-// A new head command is loaded from the payload macro (read in phase 3) and written to its cursor in
-// phase 2, and its function is picked only after that write.
+// The range splitter cuts the head command of each function queue into aligned power-of-two pieces.
+// One round-robin pick is made a frame, in phase 0, among the functions that can take a piece or
+// whose head command is timed out. The function's cursor is read in phase 1, the piece is cut in
+// phase 3 and the cursor is written back in the next phase 0. A new head command is loaded from the
+// payload macro in phase 3 and written to its cursor in phase 2, and its function is picked only
+// after that write.
 module range_splitter
   import ia_pkg::*;
 (

@@ -1,7 +1,7 @@
-// Software registers of the agent. An access from the register port completes with access_done
-// one cycle later, or once a pending directory clear has been taken. A function enable is queued
-// per function and handed to the allocator one at a time; the enable bit is set only when the
-// allocator reports the function's row cleared.
+// The register file holds the software registers and performs each access from the register port,
+// which completes a cycle later, or once a pending directory clear has been taken. Function enables
+// are handed to the allocator one at a time, and a function reads as enabled only when the
+// allocator reports its row cleared.
 module register_file (
   input  logic          clk,
   input  logic          reset,

@@ -1,8 +1,8 @@
-// Register port crossing from cfg_clk to clk. The cfg side takes a host request, holds its
-// fields and raises a request level. The core side sees the level through a synchronizer, copies
-// the held fields, runs one access on the register file, holds the read data and raises an
-// acknowledge level, which the cfg side turns into reg_ack with reg_rdata. Only levels cross
-// through synchronizers; the fields are stable whenever the other side samples them.
+// The register port carries each access from cfg_clk to clk by a four-phase handshake. The cfg side
+// holds the host's fields and raises a request level, and the core side runs the access once the
+// level has passed its synchronizer, then holds the read data and raises an acknowledge level. Only
+// the levels pass through synchronizers, and the fields are stable whenever the other side samples
+// them.
 module register_port (
   input  logic        cfg_clk,
   input  logic        cfg_reset,

@@ -1,4 +1,4 @@
-// Reset of one clock domain: synchronizer, then two plain flops that align the synchronous reset
+// Reset synchronizer and two aligning flops of one clock domain
 module reset_control (
   input  logic clk,
   input  logic rst_n,

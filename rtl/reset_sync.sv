@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release after two clk edges
+// Reset synchronizer, asserted at once and released after two clk edges
 module reset_sync (
   input  logic clk,
   input  logic rst_n,

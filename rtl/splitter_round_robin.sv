@@ -1,4 +1,4 @@
-// Round-robin pick of one request among 64, starting after the previous grant.
+// Round-robin pick among 64 requests, from the one after the last grant
 module splitter_round_robin (
   input  logic [63:0] request,
   input  logic [5:0]  previous,

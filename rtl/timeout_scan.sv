@@ -1,10 +1,8 @@
-// Timeout scan over the command state macro.
-// Each take writes the command's function and the current tick to its tag's word. In phase 3 the
-// scan reads the word of one tag, so all 256 tags are visited once a tick (1024 cycles), and a live
-// command that is too old or whose function is disabled is offered to the allocator as a mark.
-// A take of the same tag in the two cycles after the read cancels the mark, because the word read
-// belongs to the tag's previous command. Later takes need no check, since a taken tag was not live
-// before.
+// The timeout scan marks live commands that are too old or whose function is disabled. Each take
+// writes the function and the current tick into the command state word of its tag, and in every
+// phase 3 the scan reads the word of one tag, so every tag is visited once a tick. A take of the
+// same tag in the two cycles after the read cancels the mark, because the word read belongs to the
+// tag's previous command.
 module timeout_scan
   import ia_pkg::*;
 (

@@ -1,0 +1,323 @@
+Invalidation agent integration
+==============================
+
+The I/O die takes the invalidation agent as a hardened macro, one in each of its
+eight root complexes, between the IOMMU on its west side and the root port's TLP
+arbiter on its east side. The block is flat and complete. It holds its own clock
+trees, its 14 SRAM macros, the BIST collars and 16 scan chains, and its supply
+grid up to M9. The die provides the clocks, the resets, the test controls, the
+bumps over the block and the process and thermal monitor that sits inside the
+block's outline.
+
+The measured figures stand in one table (section Figures), each with the run
+that made it.
+
+Outline and orientation
+-----------------------
+
+The block's outline is 257.04 x 160.65 um, and its core is 254.88 x
+158.49 um. The outline was fixed at RTL freeze (Plan, section Size), so later
+layouts keep it.
+
+The block was built and signed off in R0. In R0 every pin lies on the kit's
+standard tracks (M4 and M5 at a 48 nm pitch, M6 and M7 at 64 nm). With the
+die's tracks at the kit's offsets, the block must be placed on a 0.192 um grid
+to keep its pins on them. MX, MY
+and R180 keep every layer's direction too, but the outline is not a whole
+number of both pitches in either direction. Mirrored, the pins of one of the two
+layers on each affected edge fall between the die's tracks, so we recommend R0
+and have not tried the others. A quarter turn is not allowed, because every
+wire and pin of the block would then run against the die's preferred
+directions.
+
+Pins
+----
+
+All 509 signal pins lie on the block's edge. M4 pins are 84 x 24 nm, M6 pins
+69 x 32 nm, M5 pins 24 x 84 nm and M7 pins 32 x 69 nm. The table below is read
+from the routed layout, with positions along the edge from the south-west
+corner.
+
+====================== ====== ====== ============ ================================================
+interface              pins   edge   layers       position
+====================== ====== ====== ============ ================================================
+IOMMU commands         130    west   M4, M6       data 37.4 to 123.6 um
+IOMMU snoops           34     west   M4, M6       data 2.0 to 71.4 um
+IOMMU completions      34     west   M4, M6       data 48.2 to 158.6 um
+root-port descriptors  130    east   M4, M6       62.2 to 109.8 um, between the ITag macros
+root-port completions  66     east   M4, M6       49.9 to 110.7 um
+register port          77     north  M5, M7       handshake and address 77.3 to 85.9 um from the
+                                                  west, ``reg_wdata`` spread over 3.8 to 255.0 um
+``clk``                1      north  M5           139.3 um
+``cfg_clk``            1      north  M7           77.7 um
+``rst_n``,             3      north  M5           77.4 to 77.7 um
+``cfg_rst_n``,
+``test_mode``
+``scan_en``            1      north  M5           88.9 um
+``scan_in``,           32     north  M5, M7       17.2 to 235.6 um, above the ends of each chain
+``scan_out``
+``VDD``, ``VSS``       142    face   M9           straps over the whole height (Power)
+====================== ====== ====== ============ ================================================
+
+The valid and ready pins of each IOMMU and root-port port sit near the middle
+of the edge (56.8 to 79.2 um). Pin positions follow the placement and can move
+between layouts. The abstract LEF of the hand-off is the reference for the
+die's router.
+
+The block routes its signals on M1 to M7 and uses M8 and M9 for its grid, so no
+wire of the die may cross the block. The only opening is the monitor site
+below.
+
+Monitor site
+------------
+
+The process and thermal monitor is 12 x 12 um, centred at 60% of the width and
+40% of the height (154.224, 64.26 um), with a 3 um halo. The block keeps the
+whole 18 x 18 um square (145.224 to 163.224 um in x, 55.26 to 73.26 um in y)
+free of its cells and of its wires on M1 to M4. The layout has a hard placement
+blockage, no rows and routing blockages on M1 to M4 there, and the routed
+layout was checked for cells and wires inside it (figures table).
+
+The block does use the layers above M4 over the site. Its signal wires cross it
+on M5 to M7, and the M8 and M9 straps of its grid run over it. The monitor's
+own connections therefore have to come down to it from M5 or above, on tracks
+that the block happens to leave free. In the layout of integration-1, M5 and M7
+are almost free over the site, and most of their tracks across its width stay
+free down to the south edge, which is the shortest way in. M6 is busy over the
+site and towards both side edges. The block reserves none of these tracks, so
+the die's route to the monitor must be checked against the routed layout of the
+build it takes, or a routing blockage for a corridor must be added to the
+block's floorplan.
+
+Clocks
+------
+
+============= ========= ========== =================================================
+clock         period    mode       notes
+============= ========= ========== =================================================
+``clk``       1.111 ns  func       core clock, 900 MHz
+``clk``       1.111 ns  mbist      the BIST runs at speed
+``clk``       10 ns     shift      scan shift and capture, every flop on ``clk``
+``cfg_clk``   10 ns     func,      register port, asynchronous to ``clk``, held at 0
+                        mbist      in shift
+============= ========= ========== =================================================
+
+Each clock enters on the north edge and drives its own tree. The SRAM clock
+pins hang on leaves of the register tree (Plan, section Clocks). In shift the
+test clock mux clocks the 78 register-port flops from ``clk``.
+
+The Liberty views count every setup, hold and clock-to-output arc from the
+block's ``clk`` and ``cfg_clk`` pins, so the insertion delay inside the block
+is part of each arc. The clock pins also carry the insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a tree builder
+can read to balance the pin. The port budgets of the constraints count from
+the mean clock arrival at the block's registers (the figures table gives it at
+each corner). The budgets therefore hold in the die only when the die clocks
+the neighbours' registers at that same time, which means the die's tree must
+reach the block's clock pin earlier than its own flops by the block's
+insertion delay.
+
+Resets
+------
+
+Each clock domain has one active-low asynchronous reset. It asserts at once,
+releases through a two-flop synchronizer and then passes two more flops, so the
+logic behind it sees a synchronous reset that reaches it within four edges of
+its clock. The clock must therefore run while its reset is low. The two resets
+can be asserted and released in any order. The Interface specification,
+section Resets, gives the exact behaviour, which in short is:
+
+=============== =================================================================
+reset alone     effect
+=============== =================================================================
+``rst_n``       Every core unit returns to idle and accepted commands get no
+                completion. Every function is disabled and the registers return
+                to their reset values. The directory is rewritten to all ones in
+                256 cycles, and every ``clk`` port keeps ready and valid low until
+                that sweep ends. A register access waits for its ``reg_ack``
+                until the core is out of reset.
+``cfg_rst_n``   The register handshake returns to idle and ``reg_ack`` falls. An
+                access that the core had begun is finished there, and no core
+                state changes.
+=============== =================================================================
+
+At power-up we expect the die to hold both resets low while both clocks run,
+then release them. Traffic can start when the ports raise ready again, after
+the 256-cycle sweep, and the first register access can be made as soon as
+``cfg_rst_n`` is high, since it waits for the core by itself. In
+``test_mode`` the synchronizers are bypassed and the tester drives both resets
+directly.
+
+Modes and their constraints
+---------------------------
+
+======= ============= ============== ========================= ==========================
+mode    ``test_mode`` ``scan_en``    clocks                    constraints
+======= ============= ============== ========================= ==========================
+func    0             0              ``clk`` 900 MHz,          ``constraints/func.sdc``
+                                     ``cfg_clk`` 100 MHz
+mbist   0             0              as func                   ``constraints/mbist.sdc``
+shift   1             1 to shift,    ``clk`` 100 MHz,          ``constraints/shift.sdc``
+                      0 to capture   ``cfg_clk`` held at 0
+======= ============= ============== ========================= ==========================
+
+In use the die ties ``test_mode`` and ``scan_en`` to 0, or drives them from
+its test controller. The mbist mode is the functional setup while the BIST
+controller owns the macros, which a register write starts (BIST description).
+Its constraints are those of func with the controller's active register held
+at 1. The shift mode leaves ``scan_en`` free, so that shift and capture paths
+are both timed. The scan description gives the chains.
+
+The constraints in ``constraints/`` source ``constraints/common.sdc`` and the
+sign-off's procedures that find the mean clock arrival. The hand-off copies of
+the three modes stand alone, with the arrivals of the routed layout written in
+as numbers.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, from the mean clock arrival at
+the block's registers, that the die's wires and the neighbour may take. The
+block was signed off with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF
+on every output.
+
+================================ =========== ============================== ==================
+ports                            clock       outside, setup                 outside, hold
+================================ =========== ============================== ==================
+``iommu_*``                      ``clk``     40% of the period (444 ps)     0 ps
+``rp_*``                         ``clk``     50% (555 ps)                   0 ps
+``reg_*``                        ``cfg_clk`` 50% (5 ns)                     0 ps
+``scan_in``, ``scan_out``        ``clk``     50% (555 ps)                   0 ps
+``rst_n``                        none        one ``clk`` period from the    no removal check
+                                             pin into the block
+``cfg_rst_n``                    none        one ``cfg_clk`` period         no removal check
+every port, in shift             ``clk``     40% of 10 ns (4 ns)            0 ps
+================================ =========== ============================== ==================
+
+The rows above the last are those of func and mbist. A neighbour must deliver
+an input to the block's pin within its budget after the clock edge, and may
+take the same share of the period for an output of the block, which the block
+drives by 60% of the period (IOMMU) or 50% (root port). For hold the budgets
+are 0 ps. An input may change at the clock edge but not before it, and an
+output is only promised not to change before the edge, so the hold time of a
+neighbour's register must be met outside the block.
+
+One path is combinational. ``iommu_cmd_ready`` falls in the same cycle when a
+snoop is offered and not taken (Interface, section Commands). The path from
+``iommu_snoop_valid`` gets the 20% of the period that the two IOMMU budgets
+leave, and it holds one gate. The IOMMU must accept that ready depends on its
+own snoop valid within the cycle.
+
+The register port's crossings are a four-phase handshake with synchronizers on
+its levels, so ``cfg_clk`` may have any phase against ``clk``.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 0.96 um wide, 71 for each net,
+VDD and VSS alternating every 1.8 um across the whole width and running over
+the full core height. Under them, M8 straps run over the rows and over every
+macro's supply bars, and stacked vias join them down to the cell rails and to
+the macros' M4 pins (Plan, section Floorplan).
+
+The die's bump map was not given, so the drop analysis assumed one. Bumps stand
+on a 50 um grid for each supply, with power and ground columns 25 um apart and
+the grid centred on the block. Over this outline that is 15 VDD bumps in 5
+columns and 18 VSS bumps in 6 columns, in rows at 30.3, 80.3 and 130.3 um.
+Each 16 um pad feeds every strap of its net beneath it. The feed points stand
+in the sign-off configuration and are generated from the final layout by
+``flow/power_sources.py``.
+
+With that feed the block's static drop is within the specification's 3% per
+rail (figures table). The drop counts from the bump pads, so the die's own drop
+in the bumps, the package and its grid adds to it, and the 3% has to be shared
+between the two levels. The margin left to the die is small. A bump map that
+feeds the straps less densely than the one above raises the block's own share,
+so the die's map must give each supply at least one pad every 50 um in both
+directions, placed over the block as above, or the drop must be computed again
+with the die's map.
+
+Figures
+-------
+
+Each figure names the run that made it. Runs signoff-1, signoff-2 and route-3
+are one layout, and integration-1 measured a rebuild of it whose clock figures
+at the port registers equal those of signoff-1.
+
+================================================ ================================= =============
+figure                                           value                             run
+================================================ ================================= =============
+setup slack, worst of modes and corners          +31.9 ps                          signoff-2
+hold slack, worst of modes and corners           +6.9 ps                           signoff-2
+``clk`` mean arrival, slow corner                223.2 ps                          integration-1
+``clk`` mean arrival, fast corner                129.1 ps                          integration-1
+``clk`` late arrival at flops, slow corner       227.6 to 255.9 ps                 integration-1
+``clk`` late arrival at flops, fast corner       126.2 to 149.5 ps                 integration-1
+``clk`` late arrival at macros, slow corner      246.5 to 257.9 ps                 integration-1
+``clk`` late arrival at macros, fast corner      141.4 to 151.3 ps                 integration-1
+``cfg_clk`` mean arrival, slow corner            86.6 ps                           integration-1
+``cfg_clk`` mean arrival, fast corner            49.7 ps                           integration-1
+``cfg_clk`` late arrival at flops, slow corner   94.0 to 96.5 ps                   integration-1
+``cfg_clk`` late arrival at flops, fast corner   52.8 to 55.4 ps                   integration-1
+``clk`` skew at 497 port registers, slow corner  21.3 ps                           signoff-1
+``clk`` skew at 497 port registers, fast corner  21.8 ps                           signoff-1
+``cfg_clk`` skew at 69 port registers            2.6 ps at both corners            signoff-1
+clock pin slew at typical                        44.4 ps (limit 60 ps)             signoff-2
+static drop, VDD (estimate)                      2.76%                             route-3
+static drop, VSS (estimate)                      2.59%                             route-3
+power, sustained workload (estimate)             66.3 mW, 49.1 mW of it in macros  signoff-1
+DRC rules broken beyond a stock block's          none, in 89 of 442 windows        signoff-2
+cells or M1 to M4 wires in the monitor square    none                              integration-1
+free M5 tracks over the monitor site             240 of 250, 168 to the south edge integration-1
+free M6 tracks over the monitor site             109 of 187                        integration-1
+free M7 tracks over the monitor site             180 of 188, 171 to the south edge integration-1
+================================================ ================================= =============
+
+The mean arrival is the average, over the block's registers, of the midpoint
+between early and late arrival, and the port budgets count from it. Late
+arrivals include the 5% derate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final routed layout into
+``build/handoff``, and ``make handoff-views`` copies the LEF and the two
+Liberty files into ``views/``, where they are committed as generated.
+
+==================== ================================================ ======================================
+view                 content                                          file in ``build/handoff``
+==================== ================================================ ======================================
+GDS                  the merged layout                                ``invalidation_agent.gds``
+abstract LEF         outline, pins, M9 supply straps, obstructions on ``invalidation_agent.lef``
+                     M1 to M7, the monitor site open on M1 to M4
+Liberty              SS, 0.63 V, 100 C and FF, 0.77 V, 25 C           ``invalidation_agent_slow.lib``,
+                                                                      ``invalidation_agent_fast.lib``
+netlist              the final netlist with the stitched chains       ``invalidation_agent.v``
+SPEF                 extracted parasitics at both corners             ``invalidation_agent_slow.spef``,
+                                                                      ``invalidation_agent_fast.spef``
+SDC                  func, mbist and shift, standing alone, one file  ``sdc/func_slow.sdc`` and so on
+                     for each mode and corner
+scan chains          every chain flop by flop, machine-readable       ``invalidation_agent_scan.json``
+==================== ================================================ ======================================
+
+The Liberty views are timing models written from the routed layout with its
+extracted parasitics and the func constraints, one corner in each session.
+They hold the setup and hold of every input, the clock-to-output of every
+output, pin capacitances, area and leakage. They model the func mode only. The
+mbist and shift modes and the register port's crossings are not in them, and
+the die times those from the netlist and SPEF with the mode's SDC.
+
+Estimates
+---------
+
+These rest on models that are not sign-off quality, and the figures above that
+depend on them are estimates:
+
+- The SRAM macros have typical timing and power views only. Every path into and
+  out of a macro is derated by 10% each way instead of being timed at the
+  corner. No port arc of the Liberty views passes a macro, because every port
+  is registered at once, but the block's own slack and the clock arrival at
+  the macros rest on these views.
+- The power and the static drop use the macros' typical power views and the
+  assumed bump map.
+- The DRC deck judges a sample of 89 of the block's 442 windows in each run.
