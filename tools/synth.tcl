@@ -1,5 +1,5 @@
 # Synthesis at the slow corner (0.63 V, 100 C)
-# usage: gatesyn tools/synth.tcl OUT_DIR SDC flat|units SOURCE...
+# usage: [SYNTH_PARAMETERS='NAME=VALUE ...'] gatesyn tools/synth.tcl OUT_DIR SDC flat|units SOURCE...
 # flat writes the netlist of the layout. units keeps each unit a module, only to count its cells.
 set out_dir [lindex $argv 0]
 set sdc_file [lindex $argv 1]
@@ -46,10 +46,17 @@ if {$build eq "units"} {
   set_keep_hierarchy $units
 }
 
+# Top parameters for a trial build, as name=value words in SYNTH_PARAMETERS (MATCH_LANES=16, say).
+# Unset, the frozen values stand.
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $setting }
+}
+
 # Values that the RTL leaves open (a case on one-hot selects without a default, the completion FIFO's
 # reads at group pointer 3) are fixed as the design is read, so that the word-level design below holds
 # no x and the equivalence check can pair registers one to one against it.
-read_rtl -top invalidation_agent -undefined fixed $sources
+read_rtl -top invalidation_agent -undefined fixed {*}$parameters $sources
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 
 # The flat build keeps its inner stages, which guide the equivalence check of the placed netlist, and
