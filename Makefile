@@ -10,6 +10,7 @@ all: flow-final
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/lanes16.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := model/sram/*.sv model/cells/asap7_cells.sv

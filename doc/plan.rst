@@ -260,10 +260,7 @@ The block is 16% over the plan's 50,000 cells. The difference is state that
 lives in flops: the per-function queues, the 256 outstanding counts with their
 split-done and timed-out bits, and the busy map of 2,048 ITags. Those
 structures are read or written by several units in one cycle, so moving them
-into single-port macros would break the pipelines' cycle counts. ``MATCH_LANES``
-stays at 32, the top of its range. With 16 lanes a full 32-bit vector needs two
-passes over the row, so a completion could not be taken in every four-cycle
-frame, against the limit of 4.0 cycles per completion. The first synthesis of
+into single-port macros would break the pipelines' cycle counts. The first synthesis of
 the full RTL (commit 58263aa) gave 70,634 cells. Clock gates on the queues,
 counts and busy rows, and one busy-row write a cycle in the allocator, took it
 to 57,247 at commit 212384a (``runs/``).
@@ -278,6 +275,19 @@ figures (die 257.04 x 160.65 um, core 254.88 x 158.49 um inside a 1.08 um
 margin), so a later netlist or an ECO never moves it, and utilization is a
 measured figure from then on. The floorplan check holds the die to these
 figures and to a width of 1.6 times the height.
+
+A trial at ``MATCH_LANES`` = 16, with the rest of the frozen RTL unchanged
+(run lanes16-1), gave the completion matcher 12,806 cells in the build by unit
+against 13,491, and the flat netlist 57,130 cells against 57,785, 655 or 1.1%
+fewer. After detailed placement in the fixed outline the difference is 398
+cells, and utilization at the floorplan falls only from 52.0% to 51.8%. The
+lanes are a small part of the matcher, because the row register with its flags,
+the retirement FIFO and the bit counts stay 32 entries wide at any lane count.
+With 16 lanes a full 32-bit vector needs two passes over the row, and the
+five-cycle row frame also gives the allocator's row operation one slot a frame,
+so the sustained workload ran at 5.0 cycles per message and 5.0 per completion,
+against the limit of 4.0 for each. ``MATCH_LANES`` therefore stays at 32, the
+top of its range.
 
 Pipelines
 ---------

@@ -52,3 +52,5 @@ frozen netlist is derived in the plan's section on size.
    bench-1
    mutants-1
    bench-2
+   lanes16-1
+   integration-1
