@@ -50,12 +50,22 @@ proc tree_leaves {root} {
 }
 
 # SRAM clock pins onto the register tree
-# Each macro takes the leaf net whose driver is nearest its clock pin, so it is clocked with the flops
-# around it. That driver is then made the tree's strongest buffer, because the macro pin and its wire
-# slowed the edges at every flop of a BUFx4f leaf past the 60 ps that the clock check allows at TT.
+# Each macro gets a buffer of its own, fed from the net that drives the leaf buffer nearest its clock pin.
+# The macro is then clocked one buffer ahead of the flops on that leaf, which launch most of its inputs.
+# Hung on the leaf itself, behind its wire and the heavy pin, the macros were clocked about 30 ps after
+# those flops at the fast corner, and each input pin took about five hold buffers against the 50 ps of
+# hold that the macros' view asks. Their inputs had over 90 ps of setup slack at the slow corner.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+proc feed_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
   }
   return NULL
 }
@@ -63,8 +73,11 @@ set leaves {}
 foreach root [lsort -unique [dict values $sram_clocks]] {
   dict set leaves $root [tree_leaves [$block findNet $root]]
 }
+set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
 dict for {name root} $sram_clocks {
-  set pin [[$block findInst $name] findITerm $sram_clock_pin]
+  set inst [$block findInst $name]
+  set pin [$inst findITerm $sram_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set best 1e12
@@ -79,13 +92,177 @@ dict for {name root} $sram_clocks {
     }
   }
   if {$nearest eq ""} { error "no leaf of the $root tree for $name" }
-  $pin connect $nearest
-  [driver_of $nearest] swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
-  puts [format "sram clock: %s on %s, driver %.1f um away" $name [$nearest getName] [expr {$best / 1000.0}]]
+  set feed [feed_of [driver_of $nearest]]
+  if {$feed eq "NULL"} { error "the leaf [$nearest getName] for $name has no clock net ahead of it" }
+
+  # Buffer beside the pin edge, outside the halo
+  set offset [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  set x [expr {[$inst getOrient] eq "MY" ? $pin_x + $offset : $pin_x - $offset - [$sram_buffer getWidth]}]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER" && [[$iterm getMTerm] getSigType] ne "GROUND"} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  puts [format "sram clock: %s from %s through clkbuf_sram_%d, leaf driver %.1f um away" $name [$feed getName] \
+    $index [expr {$best / 1000.0}]]
+  incr index
 }
+global_connect
 
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/check_placement_cts.rpt
+
+# Scan chains against the clock leaves
+# Stitched by location, a chain crossed from one leaf of the tree to another some 600 times, and where
+# the next flop was clocked later than the one before, its SI took a hold buffer. Each run of clk flops
+# between a chain's two end flops and its register-port group is ordered again by leaf: latest leaves
+# first, in bands of scan_leaf_band ps at the slow corner, and nearest first within a band and a leaf.
+# A chain keeps its flops, ends and ports, so its length and its place on the floorplan stay.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# The flop whose SI a net reaches, through the input buffer of a scan_in port
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+  }
+  if {[llength [$net getBTerms]] == 0} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [scan_successor [$out getNet]] }
+    }
+  }
+  return NULL
+}
+proc flop_entry {inst} {
+  set name [$inst getName]
+  set pin [get_pins "[string map {\\ {}} $name]/CLK"]
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  set clock [expr {[lsearch -exact $clocks cfg_clk] >= 0 ? "cfg_clk" : "clk"}]
+  lassign [$inst getLocation] x y
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  return [list $name $x $y $clock $leaf [get_property $pin arrival_max_rise]]
+}
+proc distance {a b} { expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])} }
+proc nearest_first {from flops} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance 1e18
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set d [distance $from [lindex $flops $index]]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best $index
+      }
+    }
+    set from [lindex $flops $best]
+    lappend order $from
+    set flops [lreplace $flops $best $best]
+  }
+  return $order
+}
+proc leaf_order {from flops band} {
+  if {[llength $flops] == 0} { return {} }
+  set leaves [dict create]
+  set arrivals [dict create]
+  foreach flop $flops { dict lappend leaves [lindex $flop 4] $flop }
+  set latest -1e18
+  dict for {leaf members} $leaves {
+    set arrival [tcl::mathfunc::max {*}[lmap flop $members { lindex $flop 5 }]]
+    dict set arrivals $leaf $arrival
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set bands [dict create]
+  dict for {leaf arrival} $arrivals { dict lappend bands [expr {int(($latest - $arrival) / $band)}] $leaf }
+  set order {}
+  foreach number [lsort -integer [dict keys $bands]] {
+    set pending [dict get $bands $number]
+    while {[llength $pending]} {
+      set best 0
+      set best_distance 1e18
+      for {set index 0} {$index < [llength $pending]} {incr index} {
+        foreach flop [dict get $leaves [lindex $pending $index]] {
+          set d [distance $from $flop]
+          if {$d < $best_distance} {
+            set best_distance $d
+            set best $index
+          }
+        }
+      }
+      set members [nearest_first $from [dict get $leaves [lindex $pending $best]]]
+      lappend order {*}$members
+      set from [lindex $members end]
+      set pending [lreplace $pending $best $best]
+    }
+  }
+  return $order
+}
+
+set chains {}
+set crossings_before 0
+set crossings_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order {}
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  while {[set inst [scan_successor $net]] ne "NULL"} {
+    lappend order [flop_entry $inst]
+    set net [[$inst findITerm QN] getNet]
+  }
+  set new_order [list [lindex $order 0]]
+  set run {}
+  foreach flop [lrange $order 1 end-1] {
+    if {[lindex $flop 3] eq "clk"} {
+      lappend run $flop
+      continue
+    }
+    lappend new_order {*}[leaf_order [lindex $new_order end] $run $scan_leaf_band] $flop
+    set run {}
+  }
+  lappend new_order {*}[leaf_order [lindex $new_order end] $run $scan_leaf_band] [lindex $order end]
+  if {[lsort [lmap flop $new_order { lindex $flop 0 }]] ne [lsort [lmap flop $order { lindex $flop 0 }]]} {
+    error "chain $chain lost or gained flops in the new order: [llength $order] then [llength $new_order], arrival [lindex $order 1 5]"
+  }
+  foreach list [list $order $new_order] counter {crossings_before crossings_after} {
+    for {set index 1} {$index < [llength $list]} {incr index} {
+      set previous [lindex $list $index-1]
+      set flop [lindex $list $index]
+      if {[lindex $flop 5] > [lindex $previous 5] + 1.0} { incr $counter }
+    }
+  }
+
+  # SI of each flop onto the QN net of the one now before it
+  for {set index 1} {$index < [llength $new_order]} {incr index} {
+    set scan_input [[$block findInst [lindex $new_order $index 0]] findITerm SI]
+    set previous [[[$block findInst [lindex $new_order $index-1 0]] findITerm QN] getNet]
+    if {[$scan_input getNet] ne $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+    }
+  }
+  lappend chains [lmap flop $new_order { lrange $flop 0 3 }]
+}
+puts "scan chains: $crossings_before steps to a later clock arrival before the new order, $crossings_after after"
+
+# Each chain traced again from its port through SI and QN must meet its flops in the new order
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set traced {}
+  while {[set inst [scan_successor $net]] ne "NULL"} {
+    lappend traced [$inst getName]
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$traced ne [lmap flop [lindex $chains $chain] { lindex $flop 0 }]} { error "chain $chain is not stitched as ordered" }
+}
+write_scan_description $build_dir/scan_chains_cts.json $chains flow/cts.tcl
 write_stage cts
 
 # Tree report at the slow corner

@@ -15,7 +15,9 @@ puts [read [open $build_dir/cts_before_repair.rpt]]
 # Slew and load, then setup, then hold
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair pads only the ends under the margin. By default it also padded ends that met the margin
+# narrowly, which took over 800 buffers on global routes for fewer than a dozen ends under it.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/check_placement_cts_repair.rpt
 global_connect

@@ -141,6 +141,19 @@ foreach layer $monitor_layers {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$monitor
 }
 
+# Corridor for the monitor's own wires
+# The monitor's connections leave its site upward and run south to the die's edge on M5, in a corridor
+# that the block's routing leaves free. It lies between two M9 strap columns, whose via stacks to the
+# rails pass through M5, and holds ten M5 tracks.
+set strap_step [expr {$m9_pitch / 2}]
+set first_gap [expr {$core_margin + $m9_offset + $strap_step / 2}]
+set gap_centre [expr {$first_gap + round(($monitor_centre_x - $first_gap) / $strap_step) * $strap_step}]
+set corridor [list [dbu [expr {$gap_centre - $monitor_corridor_width / 2}]] 0 \
+  [dbu [expr {$gap_centre + $monitor_corridor_width / 2}]] $monitor_y2]
+odb::dbObstruction_create $block [$tech findLayer $monitor_corridor_layer] {*}$corridor
+puts [format "floorplan: monitor corridor on %s from x %.3f to %.3f um, up to y %.3f um" $monitor_corridor_layer \
+  [um [lindex $corridor 0]] [um [lindex $corridor 2]] [um $monitor_y2]]
+
 # Rows through the keep-out are split into the pieces beside it
 # Rows stop one row height short of the blockage, whose M1 and M2 blockages would otherwise cut the rails.
 set row_gap [dbu 0.27]

@@ -20,7 +20,8 @@ FINAL_SPEF_DIR := $(FINAL_DIR)
 export FLOW_BUILD
 export FLOW_NETLIST
 
-.PHONY: flow-synth flow-units flow-floorplan flow-global-place flow-stitch flow-place flow-cts flow-route \
+HOLD_REPORT_STAGE ?= final
+.PHONY: hold-report setup-margin flow-synth flow-units flow-floorplan flow-global-place flow-stitch flow-place flow-cts flow-route \
   flow-final flow-picture signoff flow-check ci-flow \
   check-floorplan-selftest equiv-selftest FORCE
 
@@ -86,7 +87,8 @@ $(eval $(call layout_stage,global_place,global_place,$(FLOW_BUILD)/scan.odb,flow
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place.odb,constraints/shift.sdc))
 $(FLOW_BUILD)/scan_chains.json: $(FLOW_BUILD)/scan_stitch.odb ;
 $(eval $(call layout_stage,detail_place,detail_place,$(FLOW_BUILD)/scan_stitch.odb,flow/rc.tcl $(FLOW_SDC)))
-$(eval $(call layout_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,flow/rc.tcl $(FLOW_SDC)))
+$(eval $(call layout_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
+$(FLOW_BUILD)/scan_chains_cts.json: $(FLOW_BUILD)/cts.odb ;
 $(eval $(call layout_stage,cts_repair,cts_repair,$(FLOW_BUILD)/cts.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
 $(eval $(call layout_stage,global_route,global_route,$(FLOW_BUILD)/cts_repair.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
 $(eval $(call layout_stage,detail_route,detail_route,$(FLOW_BUILD)/global_route.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
@@ -143,7 +145,7 @@ flow-picture: $(FINAL_DEF)
 	  $(PINNED) openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 # Sign-off
-# From a clean checkout this builds the layout through GDS, runs the whole sign-off and then the
+# From a clean checkout this builds the layout through GDS and the hand-off views, runs the whole sign-off and then the
 # project's own checks (OWN_CHECKS, from scripts/checks.mk). A failing step does not stop the ones after
 # it, and the last line names every step that failed. The steps note their failures in a file, because
 # the sign-off command must stand on a line of its own: make -n runs every line that calls make.
@@ -154,7 +156,26 @@ SIGNOFF_FAILED := build/make_signoff.failed
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	-@$(MAKE) --no-print-directory flow-final || echo layout >> $(SIGNOFF_FAILED)
+	-@$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
 	-@$(PINNED) signoff run signoff/invalidation_agent.toml -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || echo signoff >> $(SIGNOFF_FAILED)
 	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"
+
+# Reports for the run records
+# Hold endpoints under the repair margin and hold buffers, by class of endpoint, at a stage of the flow;
+# and setup endpoints within 5% and 10% of the period in each mode at the slow corner, on the parasitics
+# of the last sign-off run.
+hold-report: $(FLOW_BUILD)/detail_route.odb
+	HOLD_STAGE=$(HOLD_REPORT_STAGE) HOLD_OUT=$(FLOW_BUILD)/hold_$(HOLD_REPORT_STAGE).txt \
+	  $(LAYOUT) flow/hold_report.tcl > $(FLOW_BUILD)/hold_$(HOLD_REPORT_STAGE).log 2>&1 || { tail -20 $(FLOW_BUILD)/hold_$(HOLD_REPORT_STAGE).log; exit 1; }
+	@cat $(FLOW_BUILD)/hold_$(HOLD_REPORT_STAGE).txt
+
+SETUP_MARGIN_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+setup-margin: $(FLOW_BUILD)/detail_route.odb
+	@test -s $(SETUP_MARGIN_SPEF) || { echo "setup-margin: no parasitics in $(SETUP_MARGIN_SPEF)"; exit 1; }
+	@for mode in func mbist shift; do \
+	  MODE=$$mode SPEF=$(SETUP_MARGIN_SPEF) OUT=$(FLOW_BUILD)/setup_margin_$$mode.txt \
+	    $(LAYOUT) flow/setup_margin.tcl > $(FLOW_BUILD)/setup_margin_$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/setup_margin_$$mode.log; exit 1; }; \
+	  cat $(FLOW_BUILD)/setup_margin_$$mode.txt; \
+	done

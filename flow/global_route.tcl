@@ -12,7 +12,9 @@ global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair pads only the ends under the margin. By default it also padded ends that met the margin
+# narrowly, which took over 800 buffers on global routes for fewer than a dozen ends under it.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # New and moved cells are placed and their nets routed again
 global_route -start_incremental

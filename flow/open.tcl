@@ -58,3 +58,59 @@ proc scan_twin {inst} {
   if {[in_synchronizer $inst]} { return "" }
   return SDFHx${drive}_ASAP7_75t_$flavour
 }
+
+# Scan description in JSON: chains as lists of {name x y clock}, each flop inverting once
+# Names are written as in the netlist, without the escapes that the database keeps before brackets.
+proc write_scan_description {path chains generated_by} {
+  global design
+  set shift_sdc [read [open constraints/shift.sdc]]
+  if {![regexp -line {^set clk_period (\d+)} $shift_sdc -> shift_period]} {
+    error "constraints/shift.sdc gives no clk_period"
+  }
+  set lengths {}
+  set chain_items {}
+  set flop_count 0
+  set index 0
+  foreach order $chains {
+    set cells {}
+    set position 0
+    set cfg_count 0
+    foreach flop $order {
+      set name "\"[string map {\\ {} \" \\\"} [lindex $flop 0]]\""
+      set inverted [expr {$position % 2 ? "true" : "false"}]
+      lappend cells "        {\"name\": $name, \"clock\": \"[lindex $flop 3]\", \"inverted\": $inverted}"
+      if {[lindex $flop 3] eq "cfg_clk"} { incr cfg_count }
+      incr position
+    }
+    set length [llength $order]
+    incr flop_count $length
+    lappend lengths $length
+    lappend chain_items [join [list "    \{" \
+      "      \"index\": $index," \
+      "      \"scan_in\": \"scan_in\[$index\]\"," \
+      "      \"scan_out\": \"scan_out\[$index\]\"," \
+      "      \"length\": $length," \
+      "      \"scan_out_inverted\": [expr {$length % 2 ? "true" : "false"}]," \
+      "      \"cfg_clk_flops\": $cfg_count," \
+      "      \"cells\": \[" \
+      [join $cells ",\n"] \
+      "      \]" \
+      "    \}"] "\n"]
+    incr index
+  }
+  set file [open $path w]
+  puts $file [join [list "\{" \
+    "  \"generated_by\": \"$generated_by\"," \
+    "  \"design\": \"$design\"," \
+    "  \"chain_count\": [llength $chains]," \
+    "  \"scan_flops\": $flop_count," \
+    "  \"shortest\": [tcl::mathfunc::min {*}$lengths]," \
+    "  \"longest\": [tcl::mathfunc::max {*}$lengths]," \
+    "  \"shift\": \{\"clock\": \"clk\", \"edge\": \"rising\", \"period_ns\": [format %.3f [expr {$shift_period / 1000.0}]],\
+ \"scan_enable\": \"scan_en\", \"held\": \{\"test_mode\": 1, \"scan_en\": 1, \"cfg_clk\": 0, \"rst_n\": 1, \"cfg_rst_n\": 1\}\}," \
+    "  \"chains\": \[" \
+    [join $chain_items ",\n"] \
+    "  \]" \
+    "\}"] "\n"]
+  close $file
+}

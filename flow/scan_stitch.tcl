@@ -289,56 +289,10 @@ if {$gates_enabled != $gate_count} { error "clock gates without scan_en on their
 # Scan description for test integration
 # Every scan flop inverts (SDFH has only QN), so the flop at position p, counted from 0 at scan_in,
 # holds scan_in inverted p times, and scan_out shows scan_in inverted once per flop of the chain.
-set shift_sdc [read [open constraints/shift.sdc]]
-if {![regexp -line {^set clk_period (\d+)} $shift_sdc -> shift_period]} {
-  error "constraints/shift.sdc gives no clk_period"
-}
-# Names as in the netlist, without the escapes that the database keeps before brackets
-proc quoted {text} { return "\"[string map {\\ {} \" \\\"} $text]\"" }
-set lengths {}
-set chain_items {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [lindex $chains $chain]
-  set cells {}
-  set position 0
-  set cfg_count 0
-  foreach flop $order {
-    set inverted [expr {$position % 2 ? "true" : "false"}]
-    lappend cells "        {\"name\": [quoted [lindex $flop 0]], \"clock\": \"[lindex $flop 3]\", \"inverted\": $inverted}"
-    if {[lindex $flop 3] eq "cfg_clk"} { incr cfg_count }
-    incr position
-  }
-  set length [llength $order]
-  lappend lengths $length
-  lappend chain_items [join [list "    \{" \
-    "      \"index\": $chain," \
-    "      \"scan_in\": \"scan_in\[$chain\]\"," \
-    "      \"scan_out\": \"scan_out\[$chain\]\"," \
-    "      \"length\": $length," \
-    "      \"scan_out_inverted\": [expr {$length % 2 ? "true" : "false"}]," \
-    "      \"cfg_clk_flops\": $cfg_count," \
-    "      \"cells\": \[" \
-    [join $cells ",\n"] \
-    "      \]" \
-    "    \}"] "\n"]
-}
+write_scan_description $build_dir/scan_chains.json $chains flow/scan_stitch.tcl
+set lengths [lmap order $chains { llength $order }]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-set file [open $build_dir/scan_chains.json w]
-puts $file [join [list "\{" \
-  "  \"generated_by\": \"flow/scan_stitch.tcl\"," \
-  "  \"design\": \"$design\"," \
-  "  \"chain_count\": $scan_chains," \
-  "  \"scan_flops\": $flop_count," \
-  "  \"shortest\": $shortest," \
-  "  \"longest\": $longest," \
-  "  \"shift\": \{\"clock\": \"clk\", \"edge\": \"rising\", \"period_ns\": [format %.3f [expr {$shift_period / 1000.0}]],\
- \"scan_enable\": \"scan_en\", \"held\": \{\"test_mode\": 1, \"scan_en\": 1, \"cfg_clk\": 0, \"rst_n\": 1, \"cfg_rst_n\": 1\}\}," \
-  "  \"chains\": \[" \
-  [join $chain_items ",\n"] \
-  "  \]" \
-  "\}"] "\n"]
-close $file
 puts "scan stitch: $scan_chains chains of $shortest to $longest flops, description in $build_dir/scan_chains.json"
 
 write_stage scan_stitch

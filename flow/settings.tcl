@@ -26,7 +26,7 @@ foreach vt {LVT RVT SLVT} {
 foreach master $macro_masters { lappend slow_libs $lib_dir/$master.lib }
 set func_sdc constraints/func.sdc
 
-# Fast corner, 0.77 V and 25 C, for hold from the clock tree on
+# Fast corner, 0.77 V and 0 C, for hold from the clock tree on
 # The macros have one typical view, which serves both corners.
 set fast_libs {}
 foreach vt {LVT RVT SLVT} {
@@ -64,6 +64,8 @@ set monitor_halo 3.0
 set monitor_x 0.60
 set monitor_y 0.40
 set monitor_layers {M1 M2 M3 M4}
+set monitor_corridor_layer M5
+set monitor_corridor_width 0.48
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 5.0
@@ -110,6 +112,7 @@ set macro_stack_columns 4
 
 # Scan
 set scan_chains 16
+set scan_leaf_band 10
 
 # Placement
 set place_density 0.60
@@ -132,11 +135,12 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_sink_slew 45
 set sram_clock_pin clk
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair after the tree
 # The fakeram views ask about 50 ps of hold at their inputs, which hold repair pads like any other end.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
 
 # Port buffers
 set port_buffer BUFx4f_ASAP7_75t_R

@@ -280,6 +280,13 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
     for layer in ('M1', 'M2', 'M3', 'M4'):
         check(any(kind == layer and covers(box, monitor) for kind, box in design['blockages']),
               f'routing blockage on {layer} over the monitor keep-out')
+    corridor_layer = settings['monitor_corridor_layer']
+    corridor_width = float(settings['monitor_corridor_width'])
+    corridors = [box for kind, box in design['blockages'] if kind == corridor_layer]
+    check(any(box[1] <= die[1] + 0.001 and box[3] >= monitor[3] - 0.001 and box[0] >= monitor[0]
+              and box[2] <= monitor[2] and box[2] - box[0] >= corridor_width - 0.001 for box in corridors),
+          f'routing blockage on {corridor_layer}, {corridor_width} um wide, from the south edge into the monitor '
+          f'keep-out, for the monitor\'s wires')
     rows_inside = [r for r in design['rows'] if overlaps((r[0], r[1], r[2], r[1] + ROW_HEIGHT), monitor)]
     check(not rows_inside, f'{len(rows_inside)} rows in the monitor keep-out')
     inside = []
@@ -468,6 +475,7 @@ def damages(text):
         ('macro pins facing away', text.replace(macro.group(0), flipped, 1)),
         ('macro turned upside down', text.replace(macro.group(0), rotated, 1)),
         ('no M3 blockage', re.sub(r'^    - LAYER M3 RECT .*\n', '', text, count=1, flags=re.M)),
+        ('no corridor for the monitor', re.sub(r'^    - LAYER M5 RECT .*\n', '', text, count=1, flags=re.M)),
         ('no placement blockage', re.sub(r'^    - PLACEMENT RECT .*\n', '', text, count=1, flags=re.M)),
         ('row through the keep-out', text.replace(row.group(0) + '\n', row.group(0) + '\n' + monitor_row, 1)),
         ('die ten percent wider', text.replace(die.group(0), wide, 1)),

@@ -8,7 +8,10 @@ endif
 
 FLOW_BUILD ?= build/flow
 CHECKS_BUILD ?= build/checks
+# The chains as stitched hold for the placed layout; the clock tree stage orders them again by leaf, and
+# that description holds for the final netlist.
 SCAN_DESCRIPTION ?= $(FLOW_BUILD)/scan_chains.json
+FINAL_SCAN_DESCRIPTION ?= $(FLOW_BUILD)/scan_chains_cts.json
 FLOORPLAN_CHECK_DEF ?= $(FLOW_BUILD)/detail_place.def
 
 OWN_CHECKS = scan-flush fourstate slvt-share clock-tree floorplan-check
@@ -31,13 +34,13 @@ own-selftests:
 need_variable = $(if $($(1)),,$(error $(1) is not set; the layout flow gives it))
 
 # Scan flush through every chain of the final netlist
-scan-flush: $(FINAL_NETLIST) $(SCAN_DESCRIPTION)
+scan-flush: $(FINAL_NETLIST) $(FINAL_SCAN_DESCRIPTION)
 	$(call need_variable,FINAL_NETLIST)
-	SCAN_FLUSH_OUT=$(CHECKS_BUILD)/scan_flush $(SCAN_FLUSH) $(FINAL_NETLIST) $(SCAN_DESCRIPTION)
+	SCAN_FLUSH_OUT=$(CHECKS_BUILD)/scan_flush $(SCAN_FLUSH) $(FINAL_NETLIST) $(FINAL_SCAN_DESCRIPTION)
 
-scan-flush-selftest: $(FINAL_NETLIST) $(SCAN_DESCRIPTION)
+scan-flush-selftest: $(FINAL_NETLIST) $(FINAL_SCAN_DESCRIPTION)
 	$(call need_variable,FINAL_NETLIST)
-	SCAN_FLUSH_OUT=$(CHECKS_BUILD)/scan_flush_selftest $(SCAN_FLUSH) $(FINAL_NETLIST) $(SCAN_DESCRIPTION) --selftest
+	SCAN_FLUSH_OUT=$(CHECKS_BUILD)/scan_flush_selftest $(SCAN_FLUSH) $(FINAL_NETLIST) $(FINAL_SCAN_DESCRIPTION) --selftest
 
 # Control outputs known after reset, RTL from X
 fourstate:
