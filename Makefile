@@ -5,10 +5,11 @@ CONFIG := signoff/invalidation_agent.toml
 
 .PHONY: all bench lint model ci ci-bench signoff clean
 
-all: flow-final
+all: flow-final handoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/lanes16.mk
 

@@ -290,7 +290,7 @@ view                 content                                          file in ``
 GDS                  the merged layout                                ``invalidation_agent.gds``
 abstract LEF         outline, pins, M9 supply straps, obstructions on ``invalidation_agent.lef``
                      M1 to M7, the monitor site open on M1 to M4
-Liberty              SS, 0.63 V, 100 C and FF, 0.77 V, 25 C           ``invalidation_agent_slow.lib``,
+Liberty              SS, 0.63 V, 100 C and FF, 0.77 V, 0 C            ``invalidation_agent_slow.lib``,
                                                                       ``invalidation_agent_fast.lib``
 netlist              the final netlist with the stitched chains       ``invalidation_agent.v``
 SPEF                 extracted parasitics at both corners             ``invalidation_agent_slow.spef``,

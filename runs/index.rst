@@ -54,3 +54,4 @@ frozen netlist is derived in the plan's section on size.
    bench-2
    lanes16-1
    integration-1
+   views-1

@@ -33,6 +33,15 @@ model = ["model/sram/fakeram7_256x32.sv"]
 name = "fakeram_256x128"
 model = ["model/sram/fakeram_256x128.sv"]
 
+# Hand-off views, written by make handoff and copied into views/ by make handoff-views
+[[rebuilt]]
+committed = "views/invalidation_agent.lef"
+built = "build/handoff/invalidation_agent.lef"
+
+[[rebuilt]]
+committed = "views/invalidation_agent_*.lib"
+built = "build/handoff/invalidation_agent_*.lib"
+
 # modes
 [[mode]]
 name = "func"
