@@ -276,6 +276,33 @@ margin), so a later netlist or an ECO never moves it, and utilization is a
 measured figure from then on. The floorplan check holds the die to these
 figures and to a width of 1.6 times the height.
 
+The requirements count cells as placed. Placement adds the scan flops' twins
+in place of the flops, port buffers and the repair of slew and load, and the
+clock tree stage and the repair after it add the tree, hold buffers and rebuilt
+logic. ``scripts/cell_kinds.py`` counts them by kind on the DEF after
+placement repair (before the tree) and on the routed DEF. The figures below are
+those of run route-5, the closing layout.
+
+================ ======================== ==========
+kind             after placement repair   routed
+================ ======================== ==========
+logic            42,025                   41,280
+rebuilt logic    0                        856
+scan flops       14,802                   14,802
+other flops      10                       10
+clock gates      704                      704
+port buffers     456                      455
+repair buffers   4,022                    3,790
+clock tree       0                        602
+hold buffers     0                        1,185
+standard cells   62,019                   63,684
+================ ======================== ==========
+
+Taps, end caps and fill are left out, and the 14 macros come on top. As
+placed, the block is 24% over the plan's 50,000 cells before the tree and 27%
+after routing. Most of the difference from the synthesized 57,785 is the
+4,022 buffers that slew and load repair adds after global placement.
+
 A trial at ``MATCH_LANES`` = 16, with the rest of the frozen RTL unchanged
 (run lanes16-1), gave the completion matcher 12,806 cells in the build by unit
 against 13,491, and the flat netlist 57,130 cells against 57,785, 655 or 1.1%

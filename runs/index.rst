@@ -17,6 +17,8 @@ route-2    7d44b81   GDS                   +48.7      0       +7.3   0        0 
 route-3    7d44b81   GDS                   +31.9      0       +6.9   0        0     21,904 routed
 signoff-1  b56f656   whole sign-off        +31.9      0       +6.9   0        0     21,725 sign-off
 signoff-2  42628ef   SIGNOFF PASS          +31.9      0       +6.9   0        0     21,725 sign-off
+route-4    8826f0c   GDS, --only slack     +56.1      0       -2.2   0        n/a   21,770 routed
+route-5    c9e16ef   GDS, --only slack     +90.1      0       +4.6   0        n/a   21,763 routed
 ========== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -24,6 +26,11 @@ every mode and corner, DRC counts the markers of rules that stock blocks do not
 break, and area is the cells and macros as placed. The route runs were made on
 7d44b81 with the layout stages and grid of their records, before those were
 committed.
+
+Route-4 and route-5 are the layouts fix5 and fix7 of record hold-1, built in
+folders of their own with the scripts of the next commit before it was made
+(route-4) and of c9e16ef (route-5), and judged with ``signoff run --only``
+on slack and the checks that hold-1 names.
 
 The bench, mutant and model runs are in the records below.
 
@@ -55,3 +62,4 @@ frozen netlist is derived in the plan's section on size.
    lanes16-1
    integration-1
    views-1
+   hold-1
