@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/lanes16.mk
+include scripts/mutant_proofs.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := model/sram/*.sv model/cells/asap7_cells.sv
@@ -38,5 +39,6 @@ ci: tools-present
 	@failed=; \
 	$(MAKE) --no-print-directory ci-bench || failed="$$failed ci-bench"; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
+	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
 	echo "make ci: every step passed"

@@ -59,6 +59,7 @@ frozen netlist is derived in the plan's section on size.
    bench-1
    mutants-1
    bench-2
+   mutants-2
    lanes16-1
    integration-1
    views-1
