@@ -65,8 +65,8 @@ between layouts. The abstract LEF of the hand-off is the reference for the
 die's router.
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for its grid, so no
-wire of the die may cross the block. The only opening is the monitor site
-below.
+wire of the die may cross the block. The only openings are the monitor site and
+its corridor below.
 
 Monitor site
 ------------
@@ -79,15 +79,15 @@ blockage, no rows and routing blockages on M1 to M4 there, and the routed
 layout was checked for cells and wires inside it (figures table).
 
 The block does use the layers above M4 over the site. Its signal wires cross it
-on M5 to M7, and the M8 and M9 straps of its grid run over it. The monitor's
-own connections therefore have to come down to it from M5 or above, on tracks
-that the block happens to leave free. In the layout of integration-1, M5 and M7
-are almost free over the site, and most of their tracks across its width stay
-free down to the south edge, which is the shortest way in. M6 is busy over the
-site and towards both side edges. The block reserves none of these tracks, so
-the die's route to the monitor must be checked against the routed layout of the
-build it takes, or a routing blockage for a corridor must be added to the
-block's floorplan.
+on M5 to M7, and the M8 and M9 straps of its grid run over it. For the
+monitor's own connections the block keeps a corridor free on M5: a routing
+blockage 0.48 um wide (153.44 to 153.92 um in x, ten M5 tracks) runs from the
+block's south edge up through the site to its top edge at 73.26 um. It lies
+between two M9 strap columns, so no via stack of the grid stands in it. The
+monitor's wires leave its pins on M1 to M4 inside the site, go up to M5 in the
+corridor and run south to the die outside the block. The abstract leaves the
+corridor open on M5 and the site open on M1 to M4, and the floorplan check
+holds both.
 
 Clocks
 ------
@@ -240,37 +240,31 @@ with the die's map.
 Figures
 -------
 
-Each figure names the run that made it. Runs signoff-1, signoff-2 and route-3
-are one layout, and integration-1 measured a rebuild of it whose clock figures
-at the port registers equal those of signoff-1.
+Each figure names the run that made it. Run signoff-3 is the whole sign-off of
+the closing layout (route-5), with the project's own checks after it.
 
 ================================================ ================================= =============
 figure                                           value                             run
 ================================================ ================================= =============
-setup slack, worst of modes and corners          +31.9 ps                          signoff-2
-hold slack, worst of modes and corners           +6.9 ps                           signoff-2
-``clk`` mean arrival, slow corner                223.2 ps                          integration-1
-``clk`` mean arrival, fast corner                129.1 ps                          integration-1
-``clk`` late arrival at flops, slow corner       227.6 to 255.9 ps                 integration-1
-``clk`` late arrival at flops, fast corner       126.2 to 149.5 ps                 integration-1
-``clk`` late arrival at macros, slow corner      246.5 to 257.9 ps                 integration-1
-``clk`` late arrival at macros, fast corner      141.4 to 151.3 ps                 integration-1
-``cfg_clk`` mean arrival, slow corner            86.6 ps                           integration-1
-``cfg_clk`` mean arrival, fast corner            49.7 ps                           integration-1
-``cfg_clk`` late arrival at flops, slow corner   94.0 to 96.5 ps                   integration-1
-``cfg_clk`` late arrival at flops, fast corner   52.8 to 55.4 ps                   integration-1
-``clk`` skew at 497 port registers, slow corner  21.3 ps                           signoff-1
-``clk`` skew at 497 port registers, fast corner  21.8 ps                           signoff-1
-``cfg_clk`` skew at 69 port registers            2.6 ps at both corners            signoff-1
-clock pin slew at typical                        44.4 ps (limit 60 ps)             signoff-2
-static drop, VDD (estimate)                      2.76%                             route-3
-static drop, VSS (estimate)                      2.59%                             route-3
-power, sustained workload (estimate)             66.3 mW, 49.1 mW of it in macros  signoff-1
-DRC rules broken beyond a stock block's          none, in 89 of 442 windows        signoff-2
-cells or M1 to M4 wires in the monitor square    none                              integration-1
-free M5 tracks over the monitor site             240 of 250, 168 to the south edge integration-1
-free M6 tracks over the monitor site             109 of 187                        integration-1
-free M7 tracks over the monitor site             180 of 188, 171 to the south edge integration-1
+setup slack, worst of modes and corners          +90.1 ps                          signoff-3
+hold slack, worst of modes and corners           +4.6 ps                           signoff-3
+``clk`` mean arrival, slow corner                222.7 ps                          signoff-3
+``clk`` mean arrival, fast corner                129.2 ps                          signoff-3
+``clk`` late arrival at port registers, slow     227.7 to 249.0 ps                 signoff-3
+``clk`` late arrival at port registers, fast     126.2 to 147.4 ps                 signoff-3
+``cfg_clk`` mean arrival, slow corner            86.5 ps                           signoff-3
+``cfg_clk`` mean arrival, fast corner            49.7 ps                           signoff-3
+``cfg_clk`` late arrival at port registers, slow 94.1 to 96.5 ps                   signoff-3
+``cfg_clk`` late arrival at port registers, fast 52.9 to 55.5 ps                   signoff-3
+``clk`` skew at 497 port registers, slow corner  21.2 ps                           signoff-3
+``clk`` skew at 497 port registers, fast corner  21.2 ps                           signoff-3
+``cfg_clk`` skew at 69 port registers            2.5 ps slow, 2.6 ps fast          signoff-3
+clock pin slew at typical                        26.2 ps (limit 60 ps)             signoff-3
+static drop, VDD (estimate)                      2.76%                             signoff-3
+static drop, VSS (estimate)                      2.59%                             signoff-3
+power, sustained workload (estimate)             66.3 mW, 49.1 mW of it in macros  signoff-3
+DRC rules broken beyond a stock block's          none, in 89 of 442 windows        signoff-3
+cells in the monitor square                      none                              signoff-3
 ================================================ ================================= =============
 
 The mean arrival is the average, over the block's registers, of the midpoint
@@ -289,7 +283,8 @@ view                 content                                          file in ``
 ==================== ================================================ ======================================
 GDS                  the merged layout                                ``invalidation_agent.gds``
 abstract LEF         outline, pins, M9 supply straps, obstructions on ``invalidation_agent.lef``
-                     M1 to M7, the monitor site open on M1 to M4
+                     M1 to M8, the monitor site open on M1 to M4
+                     and its corridor open on M5
 Liberty              SS, 0.63 V, 100 C and FF, 0.77 V, 0 C            ``invalidation_agent_slow.lib``,
                                                                       ``invalidation_agent_fast.lib``
 netlist              the final netlist with the stitched chains       ``invalidation_agent.v``
@@ -302,8 +297,13 @@ scan chains          every chain flop by flop, machine-readable       ``invalida
 
 The Liberty views are timing models written from the routed layout with its
 extracted parasitics and the func constraints, one corner in each session.
-They hold the setup and hold of every input, the clock-to-output of every
-output, pin capacitances, area and leakage. They model the func mode only. The
+They hold the setup and hold of every timed input, the clock-to-output of
+every timed output, pin capacitances, area and leakage. The inputs held by
+case analysis (``test_mode``, ``scan_en``), the 26 unread reserved input bits
+and the 22 constant bits of ``iommu_cpl_data`` have no arcs. The models carry
+no clock uncertainty, so the die adds its own, and the 5% derate is folded
+into their setup and hold checks only, so the die derates the delay arcs as
+the block does. They model the func mode only. The
 mbist and shift modes and the register port's crossings are not in them, and
 the die times those from the netlist and SPEF with the mode's SDC.
 

@@ -19,6 +19,7 @@ signoff-1  b56f656   whole sign-off        +31.9      0       +6.9   0        0 
 signoff-2  42628ef   SIGNOFF PASS          +31.9      0       +6.9   0        0     21,725 sign-off
 route-4    8826f0c   GDS, --only slack     +56.1      0       -2.2   0        n/a   21,770 routed
 route-5    c9e16ef   GDS, --only slack     +90.1      0       +4.6   0        n/a   21,763 routed
+signoff-3  77aa702   SIGNOFF PASS          +90.1      0       +4.6   0        0     21,584 sign-off
 ========== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -56,6 +57,7 @@ frozen netlist is derived in the plan's section on size.
    route-3
    signoff-1
    signoff-2
+   signoff-3
    bench-1
    mutants-1
    bench-2

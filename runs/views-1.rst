@@ -1,6 +1,11 @@
 views-1: hand-off views from the routed layout
 ==============================================
 
+The comparison below was made on that layout. The views committed in
+``views/`` were written again by ``make handoff`` from the layout of commit
+c9e16ef (route-5), with its monitor corridor, and signoff-3's rebuilt check
+found them equal to the build; the comparison was not repeated on it.
+
 Commit cb6baf0, on a copy of the final layout of integration-1 (database, DEF,
 netlist, GDS and SPEF at both corners) in ``build/views_h/flow``. We ran
 ``make handoff FLOW_BUILD=build/views_h/flow HANDOFF_DIR=build/views_h/handoff
