@@ -1,11 +1,6 @@
 views-1: hand-off views from the routed layout
 ==============================================
 
-The comparison below was made on that layout. The views committed in
-``views/`` were written again by ``make handoff`` from the layout of commit
-c9e16ef (route-5), with its monitor corridor, and signoff-3's rebuilt check
-found them equal to the build; the comparison was not repeated on it.
-
 Commit cb6baf0, on a copy of the final layout of integration-1 (database, DEF,
 netlist, GDS and SPEF at both corners) in ``build/views_h/flow``. We ran
 ``make handoff FLOW_BUILD=build/views_h/flow HANDOFF_DIR=build/views_h/handoff
@@ -18,6 +13,11 @@ the scan trace. A second run rebuilt nothing, and
 the Liberty files and the LEF written again in ``build/views_h/handoff2`` were
 equal byte for byte. ``make handoff-views`` copied the LEF and the two Liberty
 files into ``views/``.
+
+The comparison below was made on that layout. The views committed in
+``views/`` were written again by ``make handoff`` from the layout of commit
+c9e16ef (route-5), with its monitor corridor, and signoff-3's rebuilt check
+found them equal to the build; the comparison was not repeated on it.
 
 ================================= ===================== =====================
 figure                            slow                  fast
