@@ -80,13 +80,21 @@ against 1,797), and fix3 still carried it. It was dropped from fix5 on.
 Sign-off slack in ps, ``signoff run --only slack`` on fix1 and on fix7 (fix7
 with ``--record``, which wrote the figures that ``runs/signoff.csv`` now
 holds). Each figure is the worst of the register and port checks of its kind.
-Hold lost 2.4 ps at the fast corner and setup gained 58 ps at the slow corner
+The worst hold fell by 2.3 ps at the fast corner and the worst setup rose by 58 ps at the slow corner
 in func, where the worst setup path is now the snoop-to-ready port path:
 
 ======= ====== ============ ============ ============ ============
 mode    corner setup, fix1  setup, fix7  hold, fix1   hold, fix7
 ======= ====== ============ ============ ============ ============
-
+func    SS            +31.9        +90.1        +31.1        +21.9
+func    TT           +135.0       +123.2        +16.5        +13.4
+func    FF           +148.1       +140.7         +7.2         +4.6
+mbist   SS            +31.9       +101.2        +31.1        +29.9
+mbist   TT           +234.9       +259.6        +16.5        +16.0
+mbist   FF           +299.1       +314.3         +7.2         +4.8
+shift   SS          +1888.5      +1867.9        +31.2        +21.8
+shift   TT          +1912.8      +1901.0        +16.6        +14.2
+shift   FF          +1925.9      +1918.5         +6.9         +4.8
 ======= ====== ============ ============ ============ ============
 
 Not checked: the hold buffers were classed by one worst path each, so a buffer
