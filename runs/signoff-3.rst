@@ -79,6 +79,26 @@ mutants                                30 of 30, 17 of 20 control
 DRC                                    no rule beyond a stock block's, in 89 of 442 windows
 ====================================== =================================
 
+Cells as placed, by kind, from ``python3 scripts/cell_kinds.py`` on the DEF
+after placement repair (before the tree) and on the routed DEF of this run.
+Taps, end caps and fill are left out:
+
+================ ======================== ==========
+kind             after placement repair   routed
+================ ======================== ==========
+logic            42,025                   41,280
+rebuilt logic    0                        856
+scan flops       14,802                   14,802
+other flops      10                       10
+clock gates      704                      704
+port buffers     456                      455
+repair buffers   4,022                    3,790
+clock tree       0                        602
+hold buffers     0                        1,185
+standard cells   62,019                   63,684
+macros           14                       14
+================ ======================== ==========
+
 Worst paths
 -----------
 
