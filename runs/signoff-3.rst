@@ -172,6 +172,9 @@ func and 7 in mbist. The layout tool reads the port paths up to 33 ps worse
 than the sign-off (+56.8 ps for the snoop-to-ready path), so these counts err
 on the side of more ends.
 
-Not run here: the release form of the sign-off (``--release``). The DRC deck
+The release form of the sign-off (``signoff run --release``) was also run on
+this build as a probe, pinned to seven other cores: it ended with SIGNOFF PASS
+(30 passed, record 18 of 18). It is not the release, which is signed off at
+its own commit. The DRC deck
 judged 89 of the 442 windows, and the macro paths, power and drop rest on
 typical-only macro views.
