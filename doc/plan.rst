@@ -180,10 +180,12 @@ Clocks
 The clock enters at the north edge. The SRAM clock pins are taken off the
 macro tree and balanced with the register tree, because a separate macro tree
 clocked the SRAMs well ahead of their flops and cost many hold buffers on the
-macro inputs. The tree is built for the flops alone, and each SRAM clock pin is
-then hung on the nearest leaf of the register tree, whose driver becomes a
-BUFx12f so that the macro's pin load keeps the clock slew within 60 ps. Clock
-wires are estimated on M5. Clock gates sit on the busy map rows, the queue links
+macro inputs. The tree is built for the flops alone, and each SRAM clock pin
+then gets a BUFx12f of its own, fed from the net that drives the nearest leaf's
+buffer. The macro is so clocked one buffer ahead of that leaf's flops, and its
+pin load keeps the clock slew within 60 ps. After the tree the scan chains are
+ordered by clock leaf, so that a shift step rarely runs into a leaf clocked
+later. Clock wires are estimated on M5. Clock gates sit on the busy map rows, the queue links
 and the outstanding counts, and take ``scan_en`` on their test enable.
 
 Timing budget
@@ -205,6 +207,14 @@ are a four-phase handshake with two-flop synchronizers on the request and
 acknowledge levels, and the data that they qualify is held stable, so those
 paths are bounded by a maximum delay of one ``clk`` period rather than timed as
 synchronous paths.
+
+Hold is repaired at the fast corner (FF, 0.77 V, 0 C) with a margin of 12 ps
+over the 8 ps of hold uncertainty, on the ends under that margin alone: after
+the tree, on global routes, and once more on the routed layout with its
+extracted parasitics, where the new buffers are placed and routed without
+moving any other cell. The last step keeps the margin that the routed wires
+would otherwise take back (runs route-6 and hold-1), because a die that times
+the block flat can read its hold a few ps lower than the block alone.
 
 Test
 ----
@@ -281,12 +291,12 @@ in place of the flops, port buffers and the repair of slew and load, and the
 clock tree stage and the repair after it add the tree, hold buffers and rebuilt
 logic. ``scripts/cell_kinds.py`` counts them by kind on the DEF after
 placement repair (before the tree) and on the routed DEF. The figures below are
-those of run route-5, the closing layout.
+those of run route-6, the release layout.
 
 ================ ======================== ==========
 kind             after placement repair   routed
 ================ ======================== ==========
-logic            42,025                   41,280
+logic            42,025                   41,281
 rebuilt logic    0                        856
 scan flops       14,802                   14,802
 other flops      10                       10
@@ -294,8 +304,8 @@ clock gates      704                      704
 port buffers     456                      455
 repair buffers   4,022                    3,790
 clock tree       0                        602
-hold buffers     0                        1,185
-standard cells   62,019                   63,684
+hold buffers     0                        1,214
+standard cells   62,019                   63,714
 ================ ======================== ==========
 
 Taps, end caps and fill are left out, and the 14 macros come on top. As

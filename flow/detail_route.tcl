@@ -1,4 +1,4 @@
-# Detailed route, fill and the final database
+# Detailed route and fill
 source flow/open.tcl
 read_db $build_dir/global_route.odb
 source flow/rc.tcl
@@ -22,22 +22,14 @@ global_connect
 check_placement -verbose -report_file_name $build_dir/check_placement_detail_route.rpt
 write_stage detail_route
 
-# Final database, DEF and netlist
-file mkdir $build_dir/final
-write_db $build_dir/final/$design.odb
-write_def $build_dir/final/$design.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build_dir/final/$design.v
-
-# Parasitics for the project's own checks
-# ASAP7 has one set of extraction rules, so the slow and the fast corner get the same file.
+# Parasitics for the hold repair that follows
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final/slow.spef
-file copy -force $build_dir/final/slow.spef $build_dir/final/fast.spef
+write_spef $build_dir/detail_route.spef
 
 # Timing on extracted wires
 read_modes
-read_spef $build_dir/final/slow.spef
+read_spef $build_dir/detail_route.spef
 report_scenes $build_dir/detail_route_timing.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -92,6 +92,9 @@ $(FLOW_BUILD)/scan_chains_cts.json: $(FLOW_BUILD)/cts.odb ;
 $(eval $(call layout_stage,cts_repair,cts_repair,$(FLOW_BUILD)/cts.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
 $(eval $(call layout_stage,global_route,global_route,$(FLOW_BUILD)/cts_repair.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
 $(eval $(call layout_stage,detail_route,detail_route,$(FLOW_BUILD)/global_route.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
+$(FLOW_BUILD)/detail_route.spef: $(FLOW_BUILD)/detail_route.odb ;
+$(eval $(call layout_stage,hold_eco,hold_eco,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef,flow/rc.tcl \
+  $(FLOW_SDC) $(MODE_SDC)))
 
 # Continuous integration: the flow up to placement, then its checks
 # The placed netlist, scan flops in, is proved equal to the RTL, the constraints of every mode and the
@@ -130,9 +133,9 @@ equiv-selftest: $(FLOW_BUILD)/detail_place.odb
 check-floorplan-selftest: $(FLOW_BUILD)/detail_place.odb
 	python3 scripts/check_floorplan.py --scan stitched --chains $(FLOW_BUILD)/scan_chains.json --selftest $(CI_FLOW_DEF)
 
-# Final layout: the detailed route writes the database, DEF, netlist and parasitics into final/, and
-# KLayout merges the DEF with the kit's cell layouts into the GDS.
-$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_BUILD)/detail_route.odb ;
+# Final layout: the hold repair on the routed layout writes the database, DEF, netlist and parasitics into
+# final/, and KLayout merges the DEF with the kit's cell layouts into the GDS.
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_BUILD)/hold_eco.odb ;
 
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 $(eval $(call stamp,gds,$(FINAL_DEF) flow/gds.py,$(KLAYOUT_VERSION)))
@@ -166,13 +169,13 @@ signoff:
 # Hold endpoints under the repair margin and hold buffers, by class of endpoint, at a stage of the flow;
 # and setup endpoints within 5% and 10% of the period in each mode at the slow corner, on the parasitics
 # of the last sign-off run.
-hold-report: $(FLOW_BUILD)/detail_route.odb
+hold-report: $(FLOW_BUILD)/hold_eco.odb
 	HOLD_STAGE=$(HOLD_REPORT_STAGE) HOLD_OUT=$(FLOW_BUILD)/hold_$(HOLD_REPORT_STAGE).txt \
 	  $(LAYOUT) flow/hold_report.tcl > $(FLOW_BUILD)/hold_$(HOLD_REPORT_STAGE).log 2>&1 || { tail -20 $(FLOW_BUILD)/hold_$(HOLD_REPORT_STAGE).log; exit 1; }
 	@cat $(FLOW_BUILD)/hold_$(HOLD_REPORT_STAGE).txt
 
 SETUP_MARGIN_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-setup-margin: $(FLOW_BUILD)/detail_route.odb
+setup-margin: $(FLOW_BUILD)/hold_eco.odb
 	@test -s $(SETUP_MARGIN_SPEF) || { echo "setup-margin: no parasitics in $(SETUP_MARGIN_SPEF)"; exit 1; }
 	@for mode in func mbist shift; do \
 	  MODE=$$mode SPEF=$(SETUP_MARGIN_SPEF) OUT=$(FLOW_BUILD)/setup_margin_$$mode.txt \

@@ -16,7 +16,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 FINAL_ODB := $(FINAL_DIR)/$(HANDOFF_DESIGN).odb
 FINAL_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR)/$(corner).spef)
-$(FINAL_ODB) $(FINAL_SPEF): $(FLOW_BUILD)/detail_route.odb ;
+$(FINAL_ODB) $(FINAL_SPEF): $(FLOW_BUILD)/hold_eco.odb ;
 
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc))
 HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).lib)
@@ -84,3 +84,24 @@ $(eval $(call stamp,handoff_scan,$(HANDOFF_SESSION) $(FLOW_BUILD)/scan_chains_ct
 $(HANDOFF_SCAN): $(STAMPS)/handoff_scan.sha256
 	$(call run_logged,$(HANDOFF_ENV) $(LAYOUT) flow/handoff_scan.tcl,$(HANDOFF_LOGS)/scan.log)
 	python3 flow/handoff_scan.py $(HANDOFF_DIR)/work/scan_trace.txt $(FLOW_BUILD)/scan_chains_cts.json $@
+
+# The model against the routed block, for a few ports of each interface, in a session of each kind and
+# corner
+HANDOFF_COMPARE := $(foreach kind,flat model,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compare/$(kind)_$(corner).txt))
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_COMPARE)
+	python3 flow/handoff_compare.py $(HANDOFF_DIR)/compare | tee $(HANDOFF_DIR)/compare/tables.rst
+
+$(HANDOFF_DIR)/compare/wrapper.v: $(FINAL_NETLIST) flow/handoff_wrapper.py
+	@mkdir -p $(@D)
+	python3 flow/handoff_wrapper.py $< $(HANDOFF_DESIGN) $@
+
+$(HANDOFF_DIR)/compare/flat_%.txt: $(HANDOFF_TIMED) $(HANDOFF_DIR)/sdc/func_%.sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib \
+  flow/handoff_compare.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,KIND=flat CORNER=$* OUT=$@ $(HANDOFF_ENV) $(LAYOUT) flow/handoff_compare.tcl,$(HANDOFF_LOGS)/compare_flat_$*.log)
+
+$(HANDOFF_DIR)/compare/model_%.txt: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib $(HANDOFF_LEF) $(HANDOFF_DIR)/compare/wrapper.v \
+  flow/handoff_compare.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,KIND=model CORNER=$* OUT=$@ $(HANDOFF_ENV) $(LAYOUT) flow/handoff_compare.tcl,$(HANDOFF_LOGS)/compare_model_$*.log)

@@ -20,6 +20,7 @@ signoff-2  42628ef   SIGNOFF PASS          +31.9      0       +6.9   0        0 
 route-4    8826f0c   GDS, --only slack     +56.1      0       -2.2   0        n/a   21,770 routed
 route-5    c9e16ef   GDS, --only slack     +90.1      0       +4.6   0        n/a   21,763 routed
 signoff-3  77aa702   SIGNOFF PASS          +90.1      0       +4.6   0        0     21,584 sign-off
+route-6    (text)    GDS, --only record    +90.1      0       +8.9   0        n/a   21,766 routed
 ========== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -31,7 +32,10 @@ committed.
 Route-4 and route-5 are the layouts fix5 and fix7 of record hold-1, built in
 folders of their own with the scripts of the next commit before it was made
 (route-4) and of c9e16ef (route-5), and judged with ``signoff run --only``
-on slack and the checks that hold-1 names.
+on slack and the checks that hold-1 names. Route-6 adds the hold repair on
+the routed layout. It was built in ``build/rel1`` from the scripts of the
+commit that added it, before that commit was made, and its figures were
+recorded with ``--record``.
 
 The bench, mutant and model runs are in the records below.
 
@@ -66,3 +70,5 @@ frozen netlist is derived in the plan's section on size.
    integration-1
    views-1
    hold-1
+   route-6
+   views-2

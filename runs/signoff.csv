@@ -2,16 +2,16 @@ name,figure,value
 invalidation_agent,bench_bist_cycles,6411
 invalidation_agent,bench_cycles_per_completion,4
 invalidation_agent,bench_cycles_per_message,4
-invalidation_agent,cell_area_um2,10444
+invalidation_agent,cell_area_um2,10446.9
 invalidation_agent,core_area_um2,40395.9
 invalidation_agent,die_area_um2,41293.5
 invalidation_agent,excepted_endpoints,324
 invalidation_agent,exceptions,13
-invalidation_agent,hold_slack_ns,0.004628
+invalidation_agent,hold_slack_ns,0.008909
 invalidation_agent,max_delays_ns,11.111
 invalidation_agent,period_ns,1.111
-invalidation_agent,power_mw,66.2709
-invalidation_agent,setup_slack_ns,0.090132
+invalidation_agent,power_mw,66.2762
+invalidation_agent,setup_slack_ns,0.090131
 invalidation_agent,synth_cells,57771
 invalidation_agent,timed_endpoints,112057
-invalidation_agent,wire_length_um,525727
+invalidation_agent,wire_length_um,525755
