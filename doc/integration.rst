@@ -240,31 +240,32 @@ with the die's map.
 Figures
 -------
 
-Each figure names the run that made it. Run signoff-3 is the whole sign-off of
-the closing layout (route-5), with the project's own checks after it.
+Each figure names the run that made it. Run release-1.0 is the whole sign-off
+of release 1.0 (commit 0e53d32, layout route-6) in its release form, with the
+project's own checks after it.
 
 ================================================ ================================= =============
 figure                                           value                             run
 ================================================ ================================= =============
-setup slack, worst of modes and corners          +90.1 ps                          signoff-3
-hold slack, worst of modes and corners           +4.6 ps                           signoff-3
-``clk`` mean arrival, slow corner                222.7 ps                          signoff-3
-``clk`` mean arrival, fast corner                129.2 ps                          signoff-3
-``clk`` late arrival at port registers, slow     227.7 to 249.0 ps                 signoff-3
-``clk`` late arrival at port registers, fast     126.2 to 147.4 ps                 signoff-3
-``cfg_clk`` mean arrival, slow corner            86.5 ps                           signoff-3
-``cfg_clk`` mean arrival, fast corner            49.7 ps                           signoff-3
-``cfg_clk`` late arrival at port registers, slow 94.1 to 96.5 ps                   signoff-3
-``cfg_clk`` late arrival at port registers, fast 52.9 to 55.5 ps                   signoff-3
-``clk`` skew at 497 port registers, slow corner  21.2 ps                           signoff-3
-``clk`` skew at 497 port registers, fast corner  21.2 ps                           signoff-3
-``cfg_clk`` skew at 69 port registers            2.5 ps slow, 2.6 ps fast          signoff-3
-clock pin slew at typical                        26.2 ps (limit 60 ps)             signoff-3
-static drop, VDD (estimate)                      2.76%                             signoff-3
-static drop, VSS (estimate)                      2.59%                             signoff-3
-power, sustained workload (estimate)             66.3 mW, 49.1 mW of it in macros  signoff-3
-DRC rules broken beyond a stock block's          none, in 89 of 442 windows        signoff-3
-cells in the monitor square                      none                              signoff-3
+setup slack, worst of modes and corners          +90.1 ps                          release-1.0
+hold slack, worst of modes and corners           +8.9 ps                           release-1.0
+``clk`` mean arrival, slow corner                222.7 ps                          release-1.0
+``clk`` mean arrival, fast corner                129.2 ps                          release-1.0
+``clk`` late arrival at port registers, slow     227.7 to 249.0 ps                 release-1.0
+``clk`` late arrival at port registers, fast     126.2 to 147.4 ps                 release-1.0
+``cfg_clk`` mean arrival, slow corner            86.5 ps                           release-1.0
+``cfg_clk`` mean arrival, fast corner            49.7 ps                           release-1.0
+``cfg_clk`` late arrival at port registers, slow 94.1 to 96.5 ps                   release-1.0
+``cfg_clk`` late arrival at port registers, fast 52.9 to 55.5 ps                   release-1.0
+``clk`` skew at 497 port registers, slow corner  21.2 ps                           release-1.0
+``clk`` skew at 497 port registers, fast corner  21.2 ps                           release-1.0
+``cfg_clk`` skew at 69 port registers            2.5 ps slow, 2.6 ps fast          release-1.0
+clock pin slew at typical                        26.2 ps (limit 60 ps)             release-1.0
+static drop, VDD (estimate)                      2.76%                             release-1.0
+static drop, VSS (estimate)                      2.59%                             release-1.0
+power, sustained workload (estimate)             66.3 mW, 49.1 mW of it in macros  release-1.0
+DRC rules broken beyond a stock block's          none, in 89 of 442 windows        release-1.0
+cells in the monitor square                      none                              release-1.0
 ================================================ ================================= =============
 
 The mean arrival is the average, over the block's registers, of the midpoint
@@ -306,6 +307,15 @@ into their setup and hold checks only, so the die derates the delay arcs as
 the block does. They model the func mode only. The
 mbist and shift modes and the register port's crossings are not in them, and
 the die times those from the netlist and SPEF with the mode's SDC.
+``make handoff-compare`` times a few ports of each interface in the model and
+in the routed block at both corners, and prints both side by side (run
+views-2).
+
+The block's own hold slack at the fast corner is +8.9 ps (figures below). A die
+that times the block flat, with its own tree at the block's clock pins, can
+read hold inside the block a few ps lower, so the die should time hold flat
+with the netlist and SPEF once its clock tree is built, and not from the
+Liberty views alone.
 
 Estimates
 ---------

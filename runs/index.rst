@@ -4,24 +4,25 @@ Runs
 Every run that decided something, newest last. Timing before the clock tree
 is at the slow corner with ideal clocks and placement-estimated wires.
 
-========== ========= ===================== ========== ======= ====== ======== ===== =================
-run        commit    stage reached         WNS (ps)   TNS     hold   overflow DRC   area (um2)
-========== ========= ===================== ========== ======= ====== ======== ===== =================
-place-1    pre-RTL   detailed placement    -71        -229    n/a    0.0985   n/a   20,811 synthesis
-place-2    58263aa   detailed placement    +36.3      0       -3.6   n/a      n/a   22,424 placed
-place-3    212384a   detailed placement    +2.6       0       -8.5   n/a      n/a   21,410 placed
-place-4    103b361   detailed placement    +13.9      0       -8.5   n/a      n/a   21,504 placed
-place-5    f286378   detailed placement    -2.8       -5.4    -9.4   n/a      n/a   21,539 placed
-route-1    7d44b81   GDS                   +71.7      0       +7.3   0        36    21,909 routed
-route-2    7d44b81   GDS                   +48.7      0       +7.3   0        0     21,906 routed
-route-3    7d44b81   GDS                   +31.9      0       +6.9   0        0     21,904 routed
-signoff-1  b56f656   whole sign-off        +31.9      0       +6.9   0        0     21,725 sign-off
-signoff-2  42628ef   SIGNOFF PASS          +31.9      0       +6.9   0        0     21,725 sign-off
-route-4    8826f0c   GDS, --only slack     +56.1      0       -2.2   0        n/a   21,770 routed
-route-5    c9e16ef   GDS, --only slack     +90.1      0       +4.6   0        n/a   21,763 routed
-signoff-3  77aa702   SIGNOFF PASS          +90.1      0       +4.6   0        0     21,584 sign-off
-route-6    (text)    GDS, --only record    +90.1      0       +8.9   0        n/a   21,766 routed
-========== ========= ===================== ========== ======= ====== ======== ===== =================
+=========== ========= ===================== ========== ======= ====== ======== ===== =================
+run         commit    stage reached         WNS (ps)   TNS     hold   overflow DRC   area (um2)
+=========== ========= ===================== ========== ======= ====== ======== ===== =================
+place-1     pre-RTL   detailed placement    -71        -229    n/a    0.0985   n/a   20,811 synthesis
+place-2     58263aa   detailed placement    +36.3      0       -3.6   n/a      n/a   22,424 placed
+place-3     212384a   detailed placement    +2.6       0       -8.5   n/a      n/a   21,410 placed
+place-4     103b361   detailed placement    +13.9      0       -8.5   n/a      n/a   21,504 placed
+place-5     f286378   detailed placement    -2.8       -5.4    -9.4   n/a      n/a   21,539 placed
+route-1     7d44b81   GDS                   +71.7      0       +7.3   0        36    21,909 routed
+route-2     7d44b81   GDS                   +48.7      0       +7.3   0        0     21,906 routed
+route-3     7d44b81   GDS                   +31.9      0       +6.9   0        0     21,904 routed
+signoff-1   b56f656   whole sign-off        +31.9      0       +6.9   0        0     21,725 sign-off
+signoff-2   42628ef   SIGNOFF PASS          +31.9      0       +6.9   0        0     21,725 sign-off
+route-4     8826f0c   GDS, --only slack     +56.1      0       -2.2   0        n/a   21,770 routed
+route-5     c9e16ef   GDS, --only slack     +90.1      0       +4.6   0        n/a   21,763 routed
+signoff-3   77aa702   SIGNOFF PASS          +90.1      0       +4.6   0        0     21,584 sign-off
+route-6     0e53d32   GDS, --only record    +90.1      0       +8.9   0        n/a   21,766 routed
+release-1.0 0e53d32   SIGNOFF PASS, release +90.1      0       +8.9   0        0     21,587 sign-off
+=========== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
 every mode and corner, DRC counts the markers of rules that stock blocks do not
@@ -33,9 +34,10 @@ Route-4 and route-5 are the layouts fix5 and fix7 of record hold-1, built in
 folders of their own with the scripts of the next commit before it was made
 (route-4) and of c9e16ef (route-5), and judged with ``signoff run --only``
 on slack and the checks that hold-1 names. Route-6 adds the hold repair on
-the routed layout. It was built in ``build/rel1`` from the scripts of the
-commit that added it, before that commit was made, and its figures were
-recorded with ``--record``.
+the routed layout. It was built in ``build/rel1`` from the scripts of commit
+0e53d32 before that commit was made, and its figures were recorded with
+``--record``. Release 1.0 is the whole sign-off of that commit, tagged
+``v1.0``, in its release form.
 
 The bench, mutant and model runs are in the records below.
 
@@ -72,3 +74,4 @@ frozen netlist is derived in the plan's section on size.
    hold-1
    route-6
    views-2
+   release-1.0
