@@ -76,5 +76,10 @@ What the model leaves out is as views-1 lists: the crossings between
 that the layout leaves unconnected, and the hold of the two resets. The die
 times those from the netlist and SPEF with the mode's SDC.
 
+The comparison stops rather than print a partial table, and was seen to: a
+line with a figure missing, a port left out of one session's file, and a
+netlist without the block's module for the wrapper each ended it with an
+error.
+
 Not checked: the model was not read in a die, and no port other than the 24
 in the tables was compared.
