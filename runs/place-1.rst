@@ -17,7 +17,7 @@ With that fix::
     registers 14259
     floorplan: die 263.952 x 164.970 um, core 261.792 x 162.810 um, utilization 52.0%
     scan: 14249 flops replaced
-    [INFO GPL-1019] Final overflow: 0.0985
+    global placement overflow 0.0985
     wns max -71.21
     tns max -228.92
 

@@ -14,16 +14,17 @@ and repairs hold at the 12 ps margin in func and shift at both corners, padding
 only the ends under the margin. Every cell that was there before is locked
 while the new ones are placed, and only the nets at new or resized cells are
 routed again. Fill goes back in, and the stage writes the final database, DEF,
-netlist and parasitics that the detailed route wrote before. The flow's own
-timing on extracted wires, before and after::
+netlist and parasitics that the detailed route wrote before. The repair found
+53 ends under the margin in its scenes, resized 27 cells and put in 30 hold
+buffers, and 114 nets were routed again. The flow's own timing on extracted
+wires, in ps:
 
-  detailed route   worst slack max 50.66   worst slack min 6.78
-  hold repair      worst slack max 50.66   worst slack min 11.92
-
-  [INFO RSZ-0046] Found 53 endpoints with hold violations.
-  [INFO RSZ-0132] Resized 27 instances.
-  [INFO RSZ-0032] Inserted 30 hold buffers.
-  hold ECO: 114 nets routed again
+================ ================ ================
+stage            worst setup      worst hold
+================ ================ ================
+detailed route   +50.66           +6.78
+hold repair      +50.66           +11.92
+================ ================ ================
 
 The router finished the 114 nets in two passes with no violation left, and
 the antenna check found none. The stage took under a minute. Route-6 was built
