@@ -1,10 +1,10 @@
 views-2: the Liberty model against the block on the release layout
 ===================================================================
 
-The comparison of views-1, repeated on the layout of route-6 (``build/rel1``,
-the flow of the release commit) with ``make handoff-compare``, which the
-release's hand-off now carries (``flow/handoff_compare.tcl`` and
-``flow/handoff_compare.py``). Flat is the routed netlist with its extracted
+We repeated the comparison of views-1 on the layout of route-6
+(``build/rel1``, the flow of the release commit) with ``make
+handoff-compare``, a target of its own beside ``make handoff``
+(``flow/handoff_compare.tcl`` and ``flow/handoff_compare.py``). Flat is the routed netlist with its extracted
 parasitics at the corner, and model is the Liberty cell alone in a netlist
 that joins each of its pins to a port (``flow/handoff_wrapper.py``). Each runs
 in a session of its own with only its corner's libraries, from
