@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Checks between the hand-off views of two releases.
+
+  views_check.py lef-pins OLD.lef NEW.lef          same outline, pins, directions and pin shapes
+  views_check.py lib-arc LIB FROM TO               no timing arc from pin FROM to pin TO
+  views_check.py selftest OLD.lef NEW.lef LIB_WITH_ARC FROM TO
+"""
+import os
+import re
+import sys
+import tempfile
+
+
+class Unreadable(Exception):
+    pass
+
+
+def lef_pins(path):
+    """Outline and pins of the one macro of an abstract: {pin: (direction, use, shapes)}."""
+    text = open(path).read()
+    macros = re.findall(r"^MACRO (\S+)$(.*?)^END \1$", text, re.M | re.S)
+    if len(macros) != 1:
+        raise Unreadable(f"{path}: {len(macros)} macros, one expected")
+    name, body = macros[0]
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    if not size:
+        raise Unreadable(f"{path}: no SIZE")
+    pins = {}
+    for pin, pin_body in re.findall(r"^  PIN (\S+)$(.*?)^  END \1$", body, re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+) ;", pin_body)
+        use = re.search(r"USE (\w+) ;", pin_body)
+        shapes = []
+        layer = None
+        for line in pin_body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, tuple(float(value) for value in words[1:5])))
+        if not direction or not shapes:
+            raise Unreadable(f"{path}: pin {pin} has no direction or no shape")
+        pins[pin] = (direction.group(1), use.group(1) if use else "", sorted(shapes))
+    if not pins:
+        raise Unreadable(f"{path}: no pins")
+    return name, (float(size.group(1)), float(size.group(2))), pins
+
+
+def compare_lef(old_path, new_path):
+    old_name, old_size, old_pins = lef_pins(old_path)
+    new_name, new_size, new_pins = lef_pins(new_path)
+    faults = []
+    if old_name != new_name:
+        faults.append(f"macro {old_name} against {new_name}")
+    if old_size != new_size:
+        faults.append(f"size {old_size} against {new_size}")
+    for pin in sorted(set(old_pins) | set(new_pins)):
+        if pin not in new_pins:
+            faults.append(f"pin {pin} missing in {new_path}")
+        elif pin not in old_pins:
+            faults.append(f"pin {pin} added in {new_path}")
+        elif old_pins[pin] != new_pins[pin]:
+            faults.append(f"pin {pin} differs")
+    return faults, len(old_pins), old_size
+
+
+def lib_arcs(path):
+    """Timing arcs of a Liberty model as (related pin, pin) pairs, and its pins."""
+    text = open(path).read()
+    arcs = set()
+    pins = set()
+    for match in re.finditer(r'^\s*pin\("?([^")]+)"?\)\s*\{', text, re.M):
+        pin = match.group(1)
+        pins.add(pin)
+        depth = 0
+        position = match.end() - 1
+        while True:
+            brace = re.compile(r"[{}]").search(text, position)
+            if not brace:
+                raise Unreadable(f"{path}: pin {pin} not closed")
+            depth += 1 if brace.group() == "{" else -1
+            position = brace.end()
+            if depth == 0:
+                break
+        for related in re.findall(r'related_pin\s*:\s*"([^"]+)"', text[match.end():position]):
+            for name in related.split():
+                arcs.add((name, pin))
+    if not pins:
+        raise Unreadable(f"{path}: no pins")
+    return arcs, pins
+
+
+def check_arc(path, source, sink):
+    arcs, pins = lib_arcs(path)
+    for name in (source, sink):
+        if name not in pins:
+            raise Unreadable(f"{path}: no pin {name}")
+    return (source, sink) in arcs, len(arcs)
+
+
+def main(argv):
+    if len(argv) == 3 and argv[0] == "lef-pins":
+        faults, count, size = compare_lef(argv[1], argv[2])
+        for fault in faults:
+            print(f"lef pins: {fault}")
+        if faults:
+            print(f"lef pins: FAIL, {len(faults)} differences")
+            return 1
+        print(f"lef pins: PASS, {count} pins and the outline {size[0]} x {size[1]} um equal")
+        return 0
+    if len(argv) == 4 and argv[0] == "lib-arc":
+        found, count = check_arc(argv[1], argv[2], argv[3])
+        if found:
+            print(f"lib arc: FAIL, {argv[1]} has an arc from {argv[2]} to {argv[3]}")
+            return 1
+        print(f"lib arc: PASS, no arc from {argv[2]} to {argv[3]} among {count} in {argv[1]}")
+        return 0
+    if len(argv) == 6 and argv[0] == "selftest":
+        return selftest(*argv[1:])
+    print(__doc__.strip())
+    return 2
+
+
+def selftest(old_lef, new_lef, lib_with_arc, source, sink):
+    failures = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        text = open(new_lef).read()
+        moved = re.sub(r"(^  PIN \S+$.*?RECT\s+)([\d.]+)", lambda m: m.group(1) + str(float(m.group(2)) + 0.036),
+                       text, count=1, flags=re.M | re.S)
+        damaged = os.path.join(scratch, "moved_pin.lef")
+        open(damaged, "w").write(moved)
+        faults, _, _ = compare_lef(old_lef, damaged)
+        print(f"selftest: a pin shape moved by 36 nm gives {len(faults)} differences")
+        failures += not faults
+        dropped = re.sub(r"^  PIN (\S+)$.*?^  END \1$\n", "", text, count=1, flags=re.M | re.S)
+        damaged = os.path.join(scratch, "dropped_pin.lef")
+        open(damaged, "w").write(dropped)
+        faults, _, _ = compare_lef(old_lef, damaged)
+        print(f"selftest: a pin taken out gives {len(faults)} differences")
+        failures += not faults
+        empty = os.path.join(scratch, "empty.lef")
+        open(empty, "w").write("VERSION 5.8 ;\nEND LIBRARY\n")
+        try:
+            compare_lef(old_lef, empty)
+            print("selftest: an abstract without a macro was read")
+            failures += 1
+        except Unreadable as error:
+            print(f"selftest: an abstract without a macro stops the check ({error})")
+    found, _ = check_arc(lib_with_arc, source, sink)
+    print(f"selftest: arc {source} -> {sink} {'found' if found else 'NOT found'} in {lib_with_arc}")
+    failures += not found
+    print("views check: self-test " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv[1:]))
+    except (Unreadable, OSError, ValueError) as error:
+        print(f"views check: FAIL, {error}")
+        sys.exit(1)
