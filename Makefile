@@ -13,6 +13,8 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/lanes16.mk
 include scripts/mutant_proofs.mk
+include scripts/io_paths.mk
+include eco/eco.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := model/sram/*.sv model/cells/asap7_cells.sv
