@@ -14,7 +14,8 @@ ECO_COPIED := $(FLOW_RTL) $(wildcard tb/*) scripts/fourstate_tb.sv
 ECO_PATCHED := $(ECO_SRC)/patched.sha256
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(FLOW_RTL))
-ECO_NETLIST := $(ECO_BUILD)/synth/invalidation_agent.v
+ECO_SYNTH := $(ECO_BUILD)/resynth
+ECO_NETLIST := $(ECO_SYNTH)/invalidation_agent.v
 ECO_CONE := $(ECO_BUILD)/eco_cone.tcl
 ECO_SPARES := $(ECO_BUILD)/spare_groups.tcl
 ECO_ROUTED := $(ECO_BUILD)/detail_route.odb
@@ -58,7 +59,7 @@ eco-design: $(ECO_PATCHED)
 # Synthesis of the patched copy by the script of 1.0
 $(eval $(call stamp,eco_synth,$(ECO_PATCHED) $(FLOW_SDC) $(SYNTHESIS_FILES),$(SYNTHESIS_VERSION) flat))
 $(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
-	$(call run_logged,$(SYNTHESIZE) $(ECO_BUILD)/synth constraints/func.sdc flat $(ECO_RTL),$(ECO_BUILD)/synth/synth.log)
+	$(call run_logged,$(SYNTHESIZE) $(ECO_SYNTH) constraints/func.sdc flat $(ECO_RTL),$(ECO_SYNTH)/synth.log)
 
 # Cones of the changed points, and the places of the spare groups on the 1.0 layout
 $(eval $(call stamp,eco_cone,$(ECO_NETLIST) eco/eco_cone.py eco/eco1/points.txt,cone))
@@ -89,11 +90,17 @@ $(ECO_HOLD): $(STAMPS)/eco_hold.sha256
 
 STAMPS := $(ECO_SAVED_STAMPS)
 
-# GDS and hand-off of 1.1 by the 1.0 rules in the ECO's folder
-# The ECO's final database stands in for the 1.0 hold repair, so make takes it as it is.
-ECO_AS_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF) -o $(ECO_HOLD)
+# The chains are those of 1.0, and the hand-off checks the ECO's netlist against their description.
+$(ECO_BUILD)/scan_chains_cts.json: $(FLOW_BUILD)/scan_chains_cts.json
+	cp $< $@
 
-eco-final: $(ECO_HOLD)
+# GDS and hand-off of 1.1 by the 1.0 rules in the ECO's folder
+# The ECO's final database stands in for the 1.0 hold repair and the chains for those of its clock tree,
+# so make takes them as they are and never runs the 1.0 stages before them in this folder.
+ECO_AS_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF) \
+  -o $(ECO_HOLD) -o $(ECO_BUILD)/scan_chains_cts.json -o $(ECO_ROUTED) -o $(ECO_BUILD)/cts.odb
+
+eco-final: $(ECO_HOLD) $(ECO_BUILD)/scan_chains_cts.json
 	$(ECO_AS_FLOW) flow-final
 
 eco-handoff: eco-final $(ECO_PATCHED)
@@ -129,15 +136,16 @@ empty :=
 space := $(empty) $(empty)
 
 # Own checks on 1.1
-# The chains are those of 1.0, and the four-state run takes the patched sources with their bench.
+# The four-state run takes the patched sources with their bench. The floorplan check is left to 1.0,
+# whose floorplan, pins and chains the ECO keeps, as the frozen check of its sign-off shows.
 ECO_SWAP := $(subst $(space),$(comma),$(foreach file,$(FLOW_RTL) scripts/fourstate_tb.sv,$(file)=$(ECO_SRC)/$(file)))
-ECO_OWN = $(ECO_AS_FLOW) CHECKS_BUILD=$(ECO_CHECKS) FINAL_SCAN_DESCRIPTION=build/flow/scan_chains_cts.json \
-  FLOORPLAN_CHECK_DEF=$(ECO_FINAL_DEF) FOURSTATE_SWAP=$(ECO_SWAP)
-ECO_OWN_CHECKS = $(OWN_CHECKS) io-paths spare-check
+ECO_OWN = $(ECO_AS_FLOW) CHECKS_BUILD=$(ECO_CHECKS) FINAL_SCAN_DESCRIPTION=$(ECO_BUILD)/scan_chains_cts.json \
+  FOURSTATE_SWAP=$(ECO_SWAP)
+ECO_OWN_CHECKS := $(filter-out floorplan-check,$(OWN_CHECKS))
 
 eco-checks: eco-final $(ECO_PATCHED)
 	@failed=""; \
-	for check in $(OWN_CHECKS); do $(ECO_OWN) $$check || failed="$$failed $$check"; done; \
+	for check in $(ECO_OWN_CHECKS); do $(ECO_OWN) $$check || failed="$$failed $$check"; done; \
 	$(MAKE) --no-print-directory io-paths IO_PATHS_DEF=$(ECO_FINAL_DEF) IO_PATHS_SPEF_DIR=$(ECO_BUILD)/final \
 	  IO_PATHS_OUT=$(ECO_CHECKS)/io_paths || failed="$$failed io-paths"; \
 	$(MAKE) --no-print-directory spare-check || failed="$$failed spare-check"; \

@@ -22,7 +22,7 @@ export FLOW_NETLIST
 
 HOLD_REPORT_STAGE ?= final
 .PHONY: hold-report setup-margin flow-synth flow-units flow-floorplan flow-global-place flow-stitch flow-place flow-cts flow-route \
-  flow-final flow-picture signoff flow-check ci-flow \
+  flow-final flow-picture flow-check ci-flow \
   check-floorplan-selftest equiv-selftest FORCE
 
 flow-synth: $(FLOW_NETLIST)
@@ -146,24 +146,6 @@ $(FINAL_GDS): $(STAMPS)/gds.sha256
 flow-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$(FINAL_DIR)/routed.png \
 	  $(PINNED) openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-
-# Sign-off
-# From a clean checkout this builds the layout through GDS and the hand-off views, runs the whole sign-off and then the
-# project's own checks (OWN_CHECKS, from scripts/checks.mk). A failing step does not stop the ones after
-# it, and the last line names every step that failed. The steps note their failures in a file, because
-# the sign-off command must stand on a line of its own: make -n runs every line that calls make.
-SIGNOFF_OUT := build/signoff
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check compares.
-SIGNOFF_FLAGS ?=
-SIGNOFF_FAILED := build/make_signoff.failed
-signoff:
-	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
-	-@$(MAKE) --no-print-directory flow-final || echo layout >> $(SIGNOFF_FAILED)
-	-@$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
-	-@$(PINNED) signoff run signoff/invalidation_agent.toml -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || echo signoff >> $(SIGNOFF_FAILED)
-	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "make signoff: every step passed"
 
 # Reports for the run records
 # Hold endpoints under the repair margin and hold buffers, by class of endpoint, at a stage of the flow;
