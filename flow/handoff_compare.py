@@ -36,6 +36,8 @@ rule = " ".join("=" * width for width in widths)
 largest = {corner: 0.0 for corner in corners}
 print("All in ps, flat / model.\n")
 for kind, heading in headings.items():
+    if not any(key[0] == kind for key in keys):
+        continue
     print(rule)
     print(" ".join(text.ljust(width) for text, width in zip(heading, widths)).rstrip())
     print(rule)

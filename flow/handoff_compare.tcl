@@ -56,15 +56,22 @@ foreach name $outputs {
   unset_output_delay -clock [clock_of $name] $port
 }
 
-# The combinational arc from the snoop's valid to the command's ready
-set_input_delay 0 -clock clk [get_ports iommu_snoop_valid]
-set_output_delay 0 -clock clk [get_ports iommu_cmd_ready]
-set arc {}
-foreach delay {max min} {
-  set path [find_timing_paths -from [get_ports iommu_snoop_valid] -to [get_ports iommu_cmd_ready] -path_delay $delay]
-  if {[llength $path] != 1} { error "no $delay path from iommu_snoop_valid to iommu_cmd_ready" }
-  set slack [get_property $path slack]
-  lappend arc [figure [expr {$delay eq "max" ? [period_of iommu_cmd_ready] - $slack : $slack}] arc]
+# Combinational arcs, FROM>TO in COMPARE_ARCS: in 1.0 the one from the snoop's valid to the command's
+# ready. Release 1.1 has none.
+set arcs [expr {[info exists ::env(COMPARE_ARCS)] ? $::env(COMPARE_ARCS) : "iommu_snoop_valid>iommu_cmd_ready"}]
+foreach pair $arcs {
+  lassign [split $pair >] from to
+  set_input_delay 0 -clock clk [get_ports $from]
+  set_output_delay 0 -clock clk [get_ports $to]
+  set arc {}
+  foreach delay {max min} {
+    set path [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay $delay]
+    if {[llength $path] != 1} { error "no $delay path from $from to $to" }
+    set slack [get_property $path slack]
+    lappend arc [figure [expr {$delay eq "max" ? [period_of $to] - $slack : $slack}] arc]
+  }
+  puts $out "through $pair [join $arc]"
+  unset_input_delay -clock clk [get_ports $from]
+  unset_output_delay -clock clk [get_ports $to]
 }
-puts $out "through iommu_snoop_valid>iommu_cmd_ready [join $arc]"
 close $out
