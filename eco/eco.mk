@@ -32,7 +32,7 @@ ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 # The 1.0 rules that run again in the ECO's folder see none of the ECO's own.
 ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 
-.PHONY: eco-sources eco-design eco-route eco-final eco-handoff eco-handoff-compare eco-views eco-checks eco-selftests eco-signoff \
+.PHONY: eco-sources eco-design eco-route eco-final eco-picture eco-handoff eco-handoff-compare eco-views eco-checks eco-selftests eco-signoff \
   spare-check spare-check-selftest views-check views-check-selftest
 
 # The ECO's stamps sit in its own folder, as they do for the runs of the 1.0 rules there.
@@ -106,6 +106,9 @@ eco-final: $(ECO_HOLD) $(ECO_BUILD)/scan_chains_cts.json
 eco-handoff: eco-final $(ECO_PATCHED)
 	$(ECO_AS_FLOW) handoff
 	python3 scripts/spare_check.py $(ECO_FINAL_DEF) --list $(ECO_HANDOFF)/invalidation_agent_spares.json
+
+eco-picture: eco-final
+	$(ECO_AS_FLOW) flow-picture
 
 # The 1.1 model against its routed block, as for 1.0
 eco-handoff-compare: eco-handoff
