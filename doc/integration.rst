@@ -12,6 +12,44 @@ block's outline.
 The measured figures stand in one table (section Figures), each with the run
 that made it.
 
+Releases
+--------
+
+Release 1.1 is an ECO on the routed layout of release 1.0. Every cell of 1.0
+stays where it was, and the outline, the pins and their order are unchanged,
+so a die floorplan and abstract made for 1.0 hold for 1.1.
+
+================================ ================================== ==================================
+                                 release 1.0                        release 1.1
+================================ ================================== ==================================
+``AGENT_ID``                     0x49410100                         0x49410101
+``iommu_snoop_valid`` to         one gate within the cycle          no path, ``iommu_cmd_ready``
+``iommu_cmd_ready``                                                 comes from registers alone
+spare cells                      none                               81 groups of 12 cells (972)
+views                            ``views/``                         ``views/release-1.1/``
+hand-off folder                  ``build/handoff``                  ``build/handoff_eco1``
+================================ ================================== ==================================
+
+For the die, 1.1 changes three things. The abstract's pins and outline are
+those of 1.0, which ``make views-check`` compares shape by shape (511 pins
+equal). The arc from ``iommu_snoop_valid`` to ``iommu_cmd_ready`` is gone from
+both Liberty views, and no input reaches an output in any mode at either
+corner (``make io-paths`` on the 1.1 layout), so the IOMMU may make its snoop
+valid depend on command ready without a loop in timing. ``iommu_cmd_ready`` now
+times like every other output, from the clock, and the 20% of the period that
+the two IOMMU budgets leave is no longer needed for it. Its clock-to-output in
+the 1.1 models is 603.5 ps at the slow corner and 320.1 ps at the fast one,
+against 647.5 ps and 339.0 ps in 1.0 (runs views-2 and eco-1). Last,
+software reads 0x49410101 from AGENT_ID and can tell the releases apart.
+Behaviour at every port is otherwise the same (Interface, section Commands).
+
+The spares are for a later change in metal and vias alone. Every register
+and gate of 1.1 has a group within 17.7 um (Plan, section Spare cells), and
+the hand-off lists each spare with its master, group and place
+(``invalidation_agent_spares.json``). A fix connects a group's inputs, which
+are tied low through the group's own tie cell, and its outputs, which are
+open.
+
 Outline and orientation
 -----------------------
 
@@ -202,11 +240,12 @@ are 0 ps. An input may change at the clock edge but not before it, and an
 output is only promised not to change before the edge, so the hold time of a
 neighbour's register must be met outside the block.
 
-One path is combinational. ``iommu_cmd_ready`` falls in the same cycle when a
-snoop is offered and not taken (Interface, section Commands). The path from
-``iommu_snoop_valid`` gets the 20% of the period that the two IOMMU budgets
-leave, and it holds one gate. The IOMMU must accept that ready depends on its
-own snoop valid within the cycle.
+In release 1.1 no path is combinational. In release 1.0 one is: a gate term
+pulls ``iommu_cmd_ready`` low in a cycle in which a snoop is offered and not
+taken, although the command port is never ready then anyway (Interface,
+section Commands). That path from ``iommu_snoop_valid`` gets the 20% of the
+period that the two IOMMU budgets leave, and it holds one gate, so with 1.0 the
+IOMMU must accept that ready depends on its own snoop valid within the cycle.
 
 The register port's crossings are a four-phase handshake with synchronizers on
 its levels, so ``cfg_clk`` may have any phase against ``clk``.
@@ -242,31 +281,32 @@ Figures
 
 Each figure names the run that made it. Run release-1.0 is the whole sign-off
 of release 1.0 (commit 0e53d32, layout route-6) in its release form, with the
-project's own checks after it.
+project's own checks after it. Run eco-1 is the sign-off of the ECO of
+release 1.1 on that layout, with the own checks of 1.1.
 
-================================================ ================================= =============
-figure                                           value                             run
-================================================ ================================= =============
-setup slack, worst of modes and corners          +90.1 ps                          release-1.0
-hold slack, worst of modes and corners           +8.9 ps                           release-1.0
-``clk`` mean arrival, slow corner                222.7 ps                          release-1.0
-``clk`` mean arrival, fast corner                129.2 ps                          release-1.0
-``clk`` late arrival at port registers, slow     227.7 to 249.0 ps                 release-1.0
-``clk`` late arrival at port registers, fast     126.2 to 147.4 ps                 release-1.0
-``cfg_clk`` mean arrival, slow corner            86.5 ps                           release-1.0
-``cfg_clk`` mean arrival, fast corner            49.7 ps                           release-1.0
-``cfg_clk`` late arrival at port registers, slow 94.1 to 96.5 ps                   release-1.0
-``cfg_clk`` late arrival at port registers, fast 52.9 to 55.5 ps                   release-1.0
-``clk`` skew at 497 port registers, slow corner  21.2 ps                           release-1.0
-``clk`` skew at 497 port registers, fast corner  21.2 ps                           release-1.0
-``cfg_clk`` skew at 69 port registers            2.5 ps slow, 2.6 ps fast          release-1.0
-clock pin slew at typical                        26.2 ps (limit 60 ps)             release-1.0
-static drop, VDD (estimate)                      2.76%                             release-1.0
-static drop, VSS (estimate)                      2.59%                             release-1.0
-power, sustained workload (estimate)             66.3 mW, 49.1 mW of it in macros  release-1.0
-DRC rules broken beyond a stock block's          none, in 89 of 442 windows        release-1.0
-cells in the monitor square                      none                              release-1.0
-================================================ ================================= =============
+================================================ ============================ ============================
+figure                                           release 1.0 (release-1.0)    release 1.1 (eco-1)
+================================================ ============================ ============================
+setup slack, worst of modes and corners          +90.1 ps                     +92.0 ps
+hold slack, worst of modes and corners           +8.9 ps                      +8.8 ps
+``clk`` mean arrival, slow corner                222.7 ps                     222.8 ps
+``clk`` mean arrival, fast corner                129.2 ps                     129.3 ps
+``clk`` late arrival at port registers, slow     227.7 to 249.0 ps            227.9 to 249.2 ps
+``clk`` late arrival at port registers, fast     126.2 to 147.4 ps            126.3 to 147.4 ps
+``cfg_clk`` mean arrival, slow corner            86.5 ps                      86.5 ps
+``cfg_clk`` mean arrival, fast corner            49.7 ps                      49.7 ps
+``cfg_clk`` late arrival at port registers, slow 94.1 to 96.5 ps              94.1 to 96.5 ps
+``cfg_clk`` late arrival at port registers, fast 52.9 to 55.5 ps              52.9 to 55.5 ps
+``clk`` skew at 497 port registers               21.2 ps slow, 21.2 ps fast   21.3 ps slow, 21.2 ps fast
+``cfg_clk`` skew at 69 port registers            2.5 ps slow, 2.6 ps fast     2.5 ps slow, 2.6 ps fast
+clock pin slew at typical                        26.2 ps (limit 60 ps)        26.2 ps
+static drop, VDD (estimate)                      2.76%                        2.76%
+static drop, VSS (estimate)                      2.59%                        2.59%
+power, sustained workload (estimate)             66.3 mW, 49.1 mW in macros   66.3 mW, 49.1 mW in macros
+DRC rules broken beyond a stock block's          none, in 89 of 442 windows   none, in 89 of 442 windows
+cells in the monitor square                      none (floorplan check)       not checked again; the ECO
+                                                                              keeps 1.0's blockages
+================================================ ============================ ============================
 
 The mean arrival is the average, over the block's registers, of the midpoint
 between early and late arrival, and the port budgets count from it. Late
@@ -275,9 +315,13 @@ arrivals include the 5% derate.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final routed layout into
-``build/handoff``, and ``make handoff-views`` copies the LEF and the two
-Liberty files into ``views/``, where they are committed as generated.
+``make handoff`` writes the views of release 1.0 from its final routed layout
+into ``build/handoff``, and ``make handoff-views`` copies the LEF and the two
+Liberty files into ``views/``, where they are committed as generated. For
+release 1.1, ``make eco-handoff`` writes the same views from the ECO's final
+layout into ``build/handoff_eco1``, with the list of spares beside them, and
+``make eco-views`` copies its LEF and Liberty into ``views/release-1.1/``.
+Each release's sign-off compares its committed views with those just built.
 
 ==================== ================================================ ======================================
 view                 content                                          file in ``build/handoff``
@@ -294,6 +338,8 @@ SPEF                 extracted parasitics at both corners             ``invalida
 SDC                  func, mbist and shift, standing alone, one file  ``sdc/func_slow.sdc`` and so on
                      for each mode and corner
 scan chains          every chain flop by flop, machine-readable       ``invalidation_agent_scan.json``
+spares (1.1 only)    each spare's name, master, group and place, and  ``invalidation_agent_spares.json``
+                     each group's tie cell
 ==================== ================================================ ======================================
 
 The Liberty views are timing models written from the routed layout with its
@@ -309,9 +355,10 @@ mbist and shift modes and the register port's crossings are not in them, and
 the die times those from the netlist and SPEF with the mode's SDC.
 ``make handoff-compare`` times a few ports of each interface in the model and
 in the routed block at both corners, and prints both side by side (run
-views-2).
+views-2), and ``make eco-handoff-compare`` does the same for 1.1 (run eco-1).
 
-The block's own hold slack at the fast corner is +8.9 ps (figures below). A die
+The block's own hold slack at the fast corner is +8.9 ps in 1.0 and +8.8 ps in 1.1
+(figures above). A die
 that times the block flat, with its own tree at the block's clock pins, can
 read hold inside the block a few ps lower, so the die should time hold flat
 with the netlist and SPEF once its clock tree is built, and not from the

@@ -4,7 +4,9 @@ Invalidation agent interface
 The agent takes invalidation commands and snoops from the IOMMU, sends PCIe
 Invalidate Requests to the root port's TLP arbiter, takes the Invalidation
 Completions back and answers each command with one completion to the IOMMU.
-Software sets it up through a register port.
+Software sets it up through a register port. Releases 1.0 and 1.1 behave the
+same at every port and register, except that AGENT_ID tells them apart, and
+they differ in one timing arc (section Commands).
 
 Ports
 -----
@@ -12,7 +14,8 @@ Ports
 Every data port is a valid/ready pair. A transfer happens on a rising edge of
 ``clk`` at which both are high. A sender keeps valid high and data stable until
 the transfer. Each port's data is registered inside the agent at once, and every
-output is driven from a register (``iommu_cmd_ready`` aside, see below).
+output comes from registers alone, with no path from an input within the cycle
+(in release 1.0, ``iommu_cmd_ready`` aside, see Commands).
 
 ============================ ===== ======= ======== =====================================
 port                         dir   width   clock    use
@@ -142,10 +145,17 @@ Commands
 ~~~~~~~~
 
 ``iommu_cmd_ready`` is low in one cycle of every four, so at most three
-commands are taken in any four cycles. It is also low while a snoop is offered
-and not taken in the same cycle (``iommu_snoop_valid`` high and
-``iommu_snoop_ready`` low), so ``iommu_cmd_ready`` depends on
-``iommu_snoop_valid`` within the cycle.
+commands are taken in any four cycles. The command port is ready only while the
+snoop port is ready, so no command is taken in a cycle in which
+``iommu_snoop_ready`` is low.
+
+In release 1.1, ``iommu_cmd_ready`` comes from registers alone and no input
+reaches it within the cycle. In release 1.0 the same output also has a gate
+term on ``iommu_snoop_valid`` that pulls it low while a snoop is offered and
+not taken. That term never decides the value, because the command port is
+never ready while the snoop port is not, so the two releases behave the same
+and differ only in the timing arc from ``iommu_snoop_valid`` to
+``iommu_cmd_ready``.
 
 Each command ends with exactly one completion to the IOMMU, carrying its tag:
 
@@ -243,7 +253,7 @@ ignore writes. Every register returns to its reset value on a core reset.
 ====== ============== ===== =========== =====================================================
 addr   name           type  reset       bits
 ====== ============== ===== =========== =====================================================
-0x000  AGENT_ID       RO    0x49410100  identification
+0x000  AGENT_ID       RO    0x49410101  identification, by release (below)
 0x001  STATUS         RO    0           0 idle, 1 directory sweep running, 2 BIST busy,
                                         3 BIST done, 4 BIST start refused
 0x002  TIMEOUT        RW    0x004000    23:0 timeout in ticks, 31:24 read 0
@@ -255,6 +265,8 @@ addr   name           type  reset       bits
 0x040  FUNCTION[f]    RW    0           15:0 requester ID, 16 enabled,
 +f                                      17 enable in progress (read only)
 ====== ============== ===== =========== =====================================================
+
+AGENT_ID reads 0x49410101 in release 1.1 and 0x49410100 in release 1.0.
 
 STATUS.idle is 1 when no tag is live, no command or completion is inside the
 agent or waiting at a port, no function enable is in progress and the directory
@@ -284,8 +296,9 @@ Requests that meet
 Snoop and command on one PASID
   A snoop taken in an earlier cycle than a command, or in the same cycle, is
   seen by that command, which is then not filtered. A snoop taken after the
-  command is not seen by it. While a snoop is offered and not taken, no command
-  is taken, so a snoop offered no later than a command is always seen.
+  command is not seen by it. No command is taken while the snoop port is not
+  ready, so a snoop offered no later than a command is taken no later than it
+  and is always seen.
 
 Directory clear beside a snoop
   DIR_CLEAR takes effect in the directory within 16 cycles after ``reg_ack``

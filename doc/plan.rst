@@ -11,10 +11,10 @@ cuts the page range into naturally aligned power-of-two Invalidate Requests.
 Each request carries an ITag, and the command completes to the IOMMU once every
 Invalidation Completion for it is in.
 
-The block is ``invalidation_agent``, in ASAP7 at 900 MHz, with about 50,000
-standard cells and 14 SRAM macros, memory BIST and full scan. It is laid out
-flat as one level. What is seen at its ports and registers is specified in the
-interface specification.
+The block is ``invalidation_agent``, in ASAP7 at 900 MHz, with about 62,000
+standard cells as placed and 14 SRAM macros, memory BIST and full scan. It is
+laid out flat as one level. What is seen at its ports and registers is
+specified in the interface specification.
 
 Clocks, resets and modes
 ------------------------
@@ -36,7 +36,7 @@ Each domain has one active-low reset. It is asserted asynchronously into a
 two-flop reset synchronizer and released through it, and two plain flops follow
 the synchronizer. The synchronous reset that reaches the rest of the domain
 therefore both rises and falls on a clock edge. An asynchronous assertion that
-fell just before an edge could otherwise reach some of the 11,000 flops before
+fell just before an edge could otherwise reach some of the 14,812 flops before
 their setup time and others after it, and let an output register capture a
 half-reset word (for example ``iommu_cpl_valid`` at 1 with a zero tag). In
 ``test_mode`` the synchronizer is bypassed so that the tester drives the reset.
@@ -75,8 +75,8 @@ register port and BIST      ``register_port``, ``register_file``,        all 14 
                             ``bist_controller``, ``bist_collar``
 =========================== ============================================ ======================== ========
 
-The cell column is the plan's budget. The counts from synthesis are in the
-section on size below.
+The cell column is the first estimate, made before any RTL. The planned size
+is the one measured by synthesis and placement, in the section on size below.
 
 SRAMs, clock gates, the test clock mux and the synchronizers sit behind
 wrappers (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_cell``,
@@ -199,13 +199,15 @@ address, data and BIST mux into a macro.
 
 Port inputs have 60% of the period (667 ps) on the IOMMU ports and 50%
 (555 ps) on the root-port ports, so every port is registered at once and no
-port input feeds a macro or a wide compare in its first cycle. The one
-combinational path from an input to an output is ``iommu_snoop_valid`` to
-``iommu_cmd_ready``, which the interface requires. It has 20% of the period and
-holds one gate. The register port has 50% of ``cfg_clk`` outside. Its crossings
-are a four-phase handshake with two-flop synchronizers on the request and
-acknowledge levels, and the data that they qualify is held stable, so those
-paths are bounded by a maximum delay of one ``clk`` period rather than timed as
+port input feeds a macro or a wide compare in its first cycle. In release 1.0
+one combinational path runs from an input to an output, ``iommu_snoop_valid``
+to ``iommu_cmd_ready``, through a gate term that never decides the value
+(Interface, section Commands). It has 20% of the period and holds one gate.
+Release 1.1 removes the term, so no input reaches an output within the cycle.
+The register port has 50% of ``cfg_clk`` outside. Its crossings are a
+four-phase handshake with two-flop synchronizers on the request and acknowledge
+levels, and the data that they qualify is held stable, so those paths are
+bounded by a maximum delay of one ``clk`` period rather than timed as
 synchronous paths.
 
 Hold is repaired at the fast corner (FF, 0.77 V, 0 C) with a margin of 12 ps
@@ -244,36 +246,47 @@ reset, with the registers kept and every function disabled.
 Size
 ----
 
-The counts below are from synthesis at the slow corner of the RTL frozen at
-commit 103b361, with ``MATCH_LANES`` = 32, by the synthesis script of commit
-0b1b8c5. The unit column comes from a build that keeps each unit a module
-(``make flow-units``). The flat build that the layout takes has 57,785 cells,
-of which 14,812 are registers, because some logic is shared over the unit
-borders there. Each SRAM wrapper with its collar is counted with the unit that
-owns the memory.
+The planned size is the one that the frozen RTL measures, at synthesis and as
+placed. The first estimate of 50,000 cells was made before any RTL, and the
+table below keeps it beside the synthesis count of each unit.
 
-=========================== ======== =========== ========================================
-unit                        budget   synthesis   largest part
-=========================== ======== =========== ========================================
-intake and directory        4,000    3,617       intake 1,923
-range splitter              9,000    13,341      function queues 6,446, splitter 6,210
-ITag allocation and         8,000    10,085      allocator 8,417 (busy map and queues)
+The counts are from synthesis at the slow corner of the RTL frozen at commit
+103b361, with ``MATCH_LANES`` = 32. The table's synthesis column comes from a
+build that keeps each unit a module (``make flow-units``), and the flat build
+that the layout takes has 57,785 cells, of which 14,812 are registers, because
+some logic is shared over the unit borders there. Both builds were first made
+with the synthesis script of commit 0b1b8c5 and were run again at commit
+1c03f0f, which gave the same count for every module and a flat netlist
+identical byte for byte to that of release 1.0. Each SRAM wrapper with its
+collar is counted with the unit that owns the memory.
+
+=========================== ========== =========== ========================================
+unit                        first      synthesis   largest part
+                            estimate
+=========================== ========== =========== ========================================
+intake and directory        4,000      3,617       intake 1,923
+range splitter              9,000      13,341      function queues 6,446, splitter 6,210
+ITag allocation and         8,000      10,085      allocator 8,417 (busy map and queues)
 message build
-completion matcher          14,000   13,491      32 lanes and the row register, 11,928
-retirement and timeout      6,000    10,710      outstanding counts of 256 tags, 9,032
-register port and BIST      9,000    6,592       register file 5,924
-top-level glue              \-       72
-total                       50,000   57,908
-=========================== ======== =========== ========================================
+completion matcher          14,000     13,491      32 lanes and the row register, 11,928
+retirement and timeout      6,000      10,710      outstanding counts of 256 tags, 9,032
+register port and BIST      9,000      6,592       register file 5,924
+top-level glue              \-         72
+total                       50,000     57,908
+=========================== ========== =========== ========================================
 
-The block is 16% over the plan's 50,000 cells. The difference is state that
-lives in flops: the per-function queues, the 256 outstanding counts with their
-split-done and timed-out bits, and the busy map of 2,048 ITags. Those
-structures are read or written by several units in one cycle, so moving them
-into single-port macros would break the pipelines' cycle counts. The first synthesis of
-the full RTL (commit 58263aa) gave 70,634 cells. Clock gates on the queues,
-counts and busy rows, and one busy-row write a cycle in the allocator, took it
-to 57,247 at commit 212384a (``runs/``).
+The first estimate fell short on the state that lives in flops: the per-function
+queues, the 256 outstanding counts with their split-done and timed-out bits,
+and the busy map of 2,048 ITags. It counted about 11,000 flops in all, where
+synthesis gives 14,812. Those structures sit in the range splitter, the
+allocator and retirement, which hold 4,023, 3,040 and 3,017 flops in the build
+by unit, and with the selects and update logic in front of the flops these
+three units came out 11,136 cells larger than estimated. The other three came
+out 3,300 smaller. The structures are read or written by several units in one
+cycle, so moving them into single-port macros would break the pipelines' cycle
+counts. The first synthesis of the full RTL (commit 58263aa) gave 70,634
+cells. Clock gates on the queues, counts and busy rows, and one busy-row write
+a cycle in the allocator, took it to 57,247 at commit 212384a (``runs/``).
 
 The outline follows from the flat netlist of the frozen RTL. Cells take
 8,788 um\ :sup:`2`, scan replacement adds 1,079 um\ :sup:`2` and the macros
@@ -286,12 +299,13 @@ margin), so a later netlist or an ECO never moves it, and utilization is a
 measured figure from then on. The floorplan check holds the die to these
 figures and to a width of 1.6 times the height.
 
-The requirements count cells as placed. Placement adds the scan flops' twins
-in place of the flops, port buffers and the repair of slew and load, and the
-clock tree stage and the repair after it add the tree, hold buffers and rebuilt
+The requirements count cells as placed, and the planned size as placed is that
+of run route-6, the layout of release 1.0: 62,019 standard cells after
+placement repair and 63,714 as routed. Placement puts scan flops in place of
+the flops and adds port buffers and the repair of slew and load, and the clock
+tree stage and the repair after it add the tree, hold buffers and rebuilt
 logic. ``scripts/cell_kinds.py`` counts them by kind on the DEF after
-placement repair (before the tree) and on the routed DEF. The figures below are
-those of run route-6, the release layout.
+placement repair (before the tree) and on the routed DEF.
 
 ================ ======================== ==========
 kind             after placement repair   routed
@@ -308,10 +322,12 @@ hold buffers     0                        1,214
 standard cells   62,019                   63,714
 ================ ======================== ==========
 
-Taps, end caps and fill are left out, and the 14 macros come on top. As
-placed, the block is 24% over the plan's 50,000 cells before the tree and 27%
-after routing. Most of the difference from the synthesized 57,785 is the
-4,022 buffers that slew and load repair adds after global placement.
+Taps, end caps and fill are left out, and the 14 macros come on top.
+Placement and its repair add a net 4,234 cells to the synthesized 57,785, most
+of them the 4,022 buffers that slew and load repair puts in after global
+placement. The clock tree stage and the steps after it add a net 1,695 more,
+among them 602 tree buffers and 1,214 hold buffers. Against the first estimate
+of 50,000, the placed count is 24% higher and the routed one 27%.
 
 A trial at ``MATCH_LANES`` = 16, with the rest of the frozen RTL unchanged
 (run lanes16-1), gave the completion matcher 12,806 cells in the build by unit
@@ -325,6 +341,41 @@ five-cycle row frame also gives the allocator's row operation one slot a frame,
 so the sustained workload ran at 5.0 cycles per message and 5.0 per completion,
 against the limit of 4.0 for each. ``MATCH_LANES`` therefore stays at 32, the
 top of its range.
+
+Release 1.1 is an ECO on the routed layout of release 1.0 (section Spare
+cells). It adds 1,447 standard cells: 469 in the copied cones (475 as
+copied, 6 fewer after their sizing and buffering), 972 spare cells and 6 hold
+buffers. It removes the 55 cells that went dead, so its routed
+layout holds 65,106 standard cells (run eco-1).
+
+Spare cells
+-----------
+
+Release 1.1 adds spare cells to the routed layout, so that a later fix can be
+made in metal and vias alone. There are 81 groups of 12 cells, 972 cells in
+all, which is 1.5% of the cells once fill and taps are left out. Each group
+holds one NAND2, NOR2, AND2, OR2, AO22, OA21, XOR2, INVx1, INVx2 and BUFx2, a
+scan flop (``SDFHx1``) and the tie cell (``TIELOx1``) that holds all their
+inputs low. A typical metal fix of a few gates then finds every function it
+needs in one group. The gates are of x1 or x2 drive and RVT, which leaks least
+of the three flavours. Their outputs are open and they are marked dont_touch,
+so no repair uses or removes them. The flop's clock, data, scan input and scan
+enable are all tied, so it loads no clock net and joins no chain.
+
+The groups stand on a grid over the core, chosen from the 1.0 layout
+(``eco/spare_plan.py``). A grid of 12 by 7 squares, each 21.2 x 22.6 um, is
+laid over the rows, and every square that holds registers or gates gets a
+group at the centroid of those cells. A point that falls within 2 um of a
+macro halo or of the monitor keep-out is moved to the nearest clear cell of its
+square, which was the case for 16 of the 78 points. Three more groups are then
+added where a cell is still over 18 um from a group, farthest cell first. The
+18 um leaves room for the legalizer, which puts a group's cells into free sites
+next to its point. A coarser grid of 25 um gave 72 groups (1.3%) and left more
+of the cover to the added groups, so the population was less even. As placed,
+every register and gate of 1.1 lies within 17.7 um of a group's centre, and no
+spare stands in a macro halo or the keep-out (``make spare-check``, run eco-1).
+The list of spares, with each cell's name, master, group and place, comes with
+the hand-off.
 
 Pipelines
 ---------
