@@ -22,6 +22,7 @@ route-5     c9e16ef   GDS, --only slack     +90.1      0       +4.6   0        n
 signoff-3   77aa702   SIGNOFF PASS          +90.1      0       +4.6   0        0     21,584 sign-off
 route-6     0e53d32   GDS, --only record    +90.1      0       +8.9   0        n/a   21,766 routed
 release-1.0 0e53d32   SIGNOFF PASS, release +90.1      0       +8.9   0        0     21,587 sign-off
+eco-1       2f80ecc   SIGNOFF PASS (ECO)    +92.0      0       +8.8   0        0     21,735 sign-off
 =========== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -37,7 +38,9 @@ on slack and the checks that hold-1 names. Route-6 adds the hold repair on
 the routed layout. It was built in ``build/rel1`` from the scripts of commit
 0e53d32 before that commit was made, and its figures were recorded with
 ``--record``. Release 1.0 is the whole sign-off of that commit, tagged
-``v1.0``, in its release form.
+``v1.0``, in its release form. Eco-1 is the ECO of release 1.1 on that
+layout, built from the scripts of commit 2f80ecc and signed off with its own
+configuration, whose figures it recorded with ``--record``.
 
 The bench, mutant and model runs are in the records below.
 
@@ -75,3 +78,4 @@ frozen netlist is derived in the plan's section on size.
    route-6
    views-2
    release-1.0
+   eco-1

@@ -15,3 +15,19 @@ invalidation_agent,setup_slack_ns,0.090131
 invalidation_agent,synth_cells,57771
 invalidation_agent,timed_endpoints,112057
 invalidation_agent,wire_length_um,525755
+invalidation_agent_eco1,bench_bist_cycles,6411
+invalidation_agent_eco1,bench_cycles_per_completion,4
+invalidation_agent_eco1,bench_cycles_per_message,4
+invalidation_agent_eco1,cell_area_um2,10594.8
+invalidation_agent_eco1,core_area_um2,40395.9
+invalidation_agent_eco1,die_area_um2,41293.5
+invalidation_agent_eco1,excepted_endpoints,324
+invalidation_agent_eco1,exceptions,13
+invalidation_agent_eco1,hold_slack_ns,0.008812
+invalidation_agent_eco1,max_delays_ns,11.111
+invalidation_agent_eco1,period_ns,1.111
+invalidation_agent_eco1,power_mw,66.292
+invalidation_agent_eco1,setup_slack_ns,0.092047
+invalidation_agent_eco1,synth_cells,57815
+invalidation_agent_eco1,timed_endpoints,112057
+invalidation_agent_eco1,wire_length_um,532571
