@@ -23,6 +23,7 @@ signoff-3   77aa702   SIGNOFF PASS          +90.1      0       +4.6   0        0
 route-6     0e53d32   GDS, --only record    +90.1      0       +8.9   0        n/a   21,766 routed
 release-1.0 0e53d32   SIGNOFF PASS, release +90.1      0       +8.9   0        0     21,587 sign-off
 eco-1       2f80ecc   SIGNOFF PASS (ECO)    +92.0      0       +8.8   0        0     21,735 sign-off
+release-1.1 da17d58   SIGNOFF PASS, release +92.0      0       +8.8   0        0     21,735 sign-off
 =========== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -40,7 +41,9 @@ the routed layout. It was built in ``build/rel1`` from the scripts of commit
 ``--record``. Release 1.0 is the whole sign-off of that commit, tagged
 ``v1.0``, in its release form. Eco-1 is the ECO of release 1.1 on that
 layout, built from the scripts of commit 2f80ecc and signed off with its own
-configuration, whose figures it recorded with ``--record``.
+configuration, whose figures it recorded with ``--record``. Release 1.1 is
+the whole sign-off of both configurations at commit da17d58, tagged ``v1.1``,
+in their release form; its row gives the figures of 1.1.
 
 The bench, mutant and model runs are in the records below.
 
@@ -79,3 +82,4 @@ frozen netlist is derived in the plan's section on size.
    views-2
    release-1.0
    eco-1
+   release-1.1
