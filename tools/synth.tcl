@@ -57,7 +57,8 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 # reads at group pointer 3) are fixed as the design is read, so that the word-level design below holds
 # no x and the equivalence check can pair registers one to one against it.
 read_rtl -top invalidation_agent -undefined fixed {*}$parameters $sources
-read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
+# A release's constraints source the shared ones in constraints/.
+read_sdc -read_dir /opt/signoff -read_dir constraints -read_dir [file dirname $sdc_file] $sdc_file
 
 # The flat build keeps its inner stages, which guide the equivalence check of the placed netlist, and
 # the design as read in word-level cells with the netlist's flip-flops under their names, against which

@@ -5,8 +5,8 @@ PINNED = taskset -c $(FLOW_CPUS)
 
 # Synthesis: gatesyn, one run for the layout netlist and one that keeps the units apart to count them
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
-SYNTHESIS_FILES := tools/synth.tcl
-SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
+SYNTHESIS_FILES := tools/synth.tcl tools/synth.sh
+SYNTHESIZE = $(PINNED) bash tools/synth.sh
 
 # Floorplan, power grid, scan replacement and placement: laypnr, which takes OpenROAD's Tcl
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
