@@ -59,7 +59,7 @@ eco-design: $(ECO_PATCHED)
 # Synthesis of the patched copy by the script of 1.0
 $(eval $(call stamp,eco_synth,$(ECO_PATCHED) $(FLOW_SDC) $(SYNTHESIS_FILES),$(SYNTHESIS_VERSION) flat))
 $(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
-	$(call run_logged,$(SYNTHESIZE) $(ECO_SYNTH) constraints/func.sdc flat $(ECO_RTL),$(ECO_SYNTH)/synth.log)
+	$(call run_logged,$(SYNTHESIZE) $(ECO_SYNTH) $(FUNC_SDC) flat $(ECO_RTL),$(ECO_SYNTH)/synth.log)
 
 # Cones of the changed points, and the places of the spare groups on the 1.0 layout
 $(eval $(call stamp,eco_cone,$(ECO_NETLIST) eco/eco_cone.py eco/eco1/points.txt,cone))

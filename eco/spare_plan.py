@@ -36,11 +36,22 @@ def read_lef_sizes(folder):
 
 
 def read_setting(path, name):
+    """The value that a settings file gives a name last, through the files that it sources."""
+    value = None
     for line in open(path):
+        source = re.match(r'\s*source\s+(\S+)\s*$', line)
+        if source:
+            try:
+                value = read_setting(source.group(1), name)
+            except ValueError:
+                pass
+            continue
         match = re.match(r'\s*set\s+' + name + r'\s+(\S+)\s*$', line)
         if match:
-            return float(match.group(1))
-    raise ValueError(f'{path} does not set {name}')
+            value = float(match.group(1))
+    if value is None:
+        raise ValueError(f'{path} does not set {name}')
+    return value
 
 
 def section(text, name):

@@ -17,6 +17,20 @@ foreach port $case_inputs {
 
 # Detailed placement
 detailed_placement
+
+# Spares
+# Groups are planned on the legal placement, so that every register and gate has one near, and the
+# legalizer then finds them sites beside their points.
+if {$spare_pitch > 0} {
+  source flow/spares.tcl
+  write_def $build_dir/detail_place_cells.def
+  exec python3 eco/spare_plan.py $build_dir/detail_place_cells.def $build_dir/spare_groups.tcl --pitch $spare_pitch \
+    --settings $::env(LAYOUT_SETTINGS) >@ stdout
+  source $build_dir/spare_groups.tcl
+  puts "spares: [create_spares $spare_groups] cells in [llength $spare_groups] groups"
+  detailed_placement
+}
+
 check_placement -verbose -report_file_name $build_dir/check_placement.rpt
 write_stage detail_place
 

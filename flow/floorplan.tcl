@@ -184,25 +184,70 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # Pins
-# IOMMU on the west edge, root port on the east edge between the ITag pairs, the rest on the north edge.
-set west_pins {}
-set east_pins {}
-set north_pins {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match iommu_* $name]} {
-    lappend west_pins $name
-  } elseif {[string match rp_* $name]} {
-    lappend east_pins $name
-  } else {
-    lappend north_pins $name
+# A release that takes an earlier one's slot copies every signal pin of that abstract, layer and box, so
+# that its abstract can replace the other. The supply pins are the M9 straps that the grid draws.
+proc place_pins_from_lef {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pin ""
+  set shapes {}
+  set placed 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set shapes {}; set use SIGNAL }
+      USE { if {$pin ne ""} { set use [lindex $words 1] } }
+      LAYER { set layer [lindex $words 1] }
+      RECT { if {$pin ne ""} { lappend shapes [list $layer {*}[lrange $words 1 4]] } }
+      END {
+        if {$pin eq "" || [lindex $words 1] ne $pin} continue
+        if {$use ni {POWER GROUND}} {
+          set bterm [$block findBTerm $pin]
+          if {$bterm eq "NULL"} { error "$path: pin $pin is not a port of the netlist" }
+          if {[llength $shapes] != 1} { error "$path: pin $pin has [llength $shapes] shapes, one expected" }
+          lassign [lindex $shapes 0] layer x1 y1 x2 y2
+          set bpin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+          $bpin setPlacementStatus PLACED
+          incr placed
+        }
+        set pin ""
+      }
+    }
   }
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} { error "port [$bterm getName] has no pin in $path" }
+  }
+  puts "floorplan: $placed pins placed from $path"
 }
-set band_bottom [expr {$core_bottom + $itag_height + $macro_halo}]
-set band_top [expr {$north_row - $macro_halo}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:[format %.3f $band_bottom]-[format %.3f $band_top]
-set_io_pin_constraint -pin_names $north_pins -region top:*
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2
+
+if {$pin_lef ne ""} {
+  place_pins_from_lef $pin_lef
+} else {
+  # IOMMU on the west edge, root port on the east edge between the ITag pairs, the rest on the north edge.
+  set west_pins {}
+  set east_pins {}
+  set north_pins {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match iommu_* $name]} {
+      lappend west_pins $name
+    } elseif {[string match rp_* $name]} {
+      lappend east_pins $name
+    } else {
+      lappend north_pins $name
+    }
+  }
+  set band_bottom [expr {$core_bottom + $itag_height + $macro_halo}]
+  set band_top [expr {$north_row - $macro_halo}]
+  set_io_pin_constraint -pin_names $west_pins -region left:*
+  set_io_pin_constraint -pin_names $east_pins -region right:[format %.3f $band_bottom]-[format %.3f $band_top]
+  set_io_pin_constraint -pin_names $north_pins -region top:*
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2
+}
 
 write_stage floorplan

@@ -8,9 +8,17 @@ endif
 FLOW_BUILD ?= build/flow
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_NETLIST := $(FLOW_BUILD)/synth/invalidation_agent.v
-FLOW_SETTINGS := flow/settings.tcl flow/open.tcl
-FLOW_SDC := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
-MODE_SDC := constraints/shift.sdc
+
+# A release's layout settings and mode constraints
+# Releases 1.0 and 1.1 take these. A release of its own passes its settings file, which sources these
+# settings first, and its func and mbist constraints, which set its clk period.
+LAYOUT_SETTINGS ?= flow/settings.tcl
+FUNC_SDC ?= constraints/func.sdc
+MBIST_SDC ?= constraints/mbist.sdc
+export LAYOUT_SETTINGS
+FLOW_SETTINGS := $(sort $(LAYOUT_SETTINGS) flow/settings.tcl flow/open.tcl)
+FLOW_SDC := $(FUNC_SDC) constraints/functional.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+MODE_SDC := constraints/shift.sdc $(MBIST_SDC) constraints/bist.sdc
 STAMPS := $(FLOW_BUILD)/stamps
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/invalidation_agent.def
@@ -66,10 +74,10 @@ $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) flat))
 $(eval $(call stamp,units,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) units))
 
 $(FLOW_NETLIST): $(STAMPS)/synth.sha256
-	$(call run_logged,$(SYNTHESIZE) $(FLOW_BUILD)/synth constraints/func.sdc flat $(FLOW_RTL),$(FLOW_BUILD)/synth/synth.log)
+	$(call run_logged,$(SYNTHESIZE) $(FLOW_BUILD)/synth $(FUNC_SDC) flat $(FLOW_RTL),$(FLOW_BUILD)/synth/synth.log)
 
 $(FLOW_BUILD)/synth/units.log: $(STAMPS)/units.sha256
-	$(call run_logged,$(SYNTHESIZE) $(FLOW_BUILD)/synth_units constraints/func.sdc units $(FLOW_RTL),$@.new)
+	$(call run_logged,$(SYNTHESIZE) $(FLOW_BUILD)/synth_units $(FUNC_SDC) units $(FLOW_RTL),$@.new)
 	mv $@.new $@
 
 # Layout stages, each from the database of the one before
@@ -86,7 +94,8 @@ $(eval $(call layout_stage,scan,scan,$(FLOW_BUILD)/pdn.odb,))
 $(eval $(call layout_stage,global_place,global_place,$(FLOW_BUILD)/scan.odb,flow/rc.tcl $(FLOW_SDC)))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_BUILD)/global_place.odb,constraints/shift.sdc))
 $(FLOW_BUILD)/scan_chains.json: $(FLOW_BUILD)/scan_stitch.odb ;
-$(eval $(call layout_stage,detail_place,detail_place,$(FLOW_BUILD)/scan_stitch.odb,flow/rc.tcl $(FLOW_SDC)))
+$(eval $(call layout_stage,detail_place,detail_place,$(FLOW_BUILD)/scan_stitch.odb,flow/rc.tcl $(FLOW_SDC) flow/spares.tcl \
+  eco/spare_plan.py))
 $(eval $(call layout_stage,cts,cts,$(FLOW_BUILD)/detail_place.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))
 $(FLOW_BUILD)/scan_chains_cts.json: $(FLOW_BUILD)/cts.odb ;
 $(eval $(call layout_stage,cts_repair,cts_repair,$(FLOW_BUILD)/cts.odb,flow/rc.tcl $(FLOW_SDC) $(MODE_SDC)))

@@ -41,7 +41,7 @@ handoff-views: $(VIEWS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS) $(VIEWS_DIR)/
 
-HANDOFF_SESSION := $(FINAL_ODB) flow/handoff_open.tcl flow/settings.tcl
+HANDOFF_SESSION := $(FINAL_ODB) flow/handoff_open.tcl $(FLOW_SETTINGS)
 HANDOFF_TIMED := $(HANDOFF_SESSION) $(FINAL_SPEF)
 
 # Copies
@@ -59,8 +59,7 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef: $(FINAL_DIR)/%.spef
 
 # Stand-alone constraints, a session for each mode and corner
 # Each one loads its corner alone, since the clock arrivals that it writes are that corner's.
-HANDOFF_SDC_INPUTS := $(HANDOFF_TIMED) flow/handoff_sdc.tcl $(addprefix constraints/,common.sdc $(addsuffix .sdc,$(HANDOFF_MODES))) \
-  /opt/signoff/sdc.tcl
+HANDOFF_SDC_INPUTS := $(HANDOFF_TIMED) flow/handoff_sdc.tcl $(FLOW_SDC) $(MODE_SDC)
 $(eval $(call stamp,handoff_sdc,$(HANDOFF_SDC_INPUTS),$(LAYOUT_VERSION) $(HANDOFF_DIR)))
 $(HANDOFF_DIR)/sdc/%.sdc: $(STAMPS)/handoff_sdc.sha256
 	$(call run_logged,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(HANDOFF_ENV) \

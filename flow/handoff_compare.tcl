@@ -6,7 +6,7 @@ set kind $::env(KIND)
 if {$kind eq "flat"} {
   source flow/handoff_open.tcl
 } elseif {$kind eq "model"} {
-  source flow/settings.tcl
+  source [expr {[info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : "flow/settings.tcl"}]
   set handoff_dir $::env(HANDOFF_DIR)
   set corner $::env(CORNER)
   read_lef $tech_lef

@@ -1,6 +1,6 @@
 # The routed layout at one corner, for the hand-off views
 # CORNER (slow or fast), FINAL_DIR and HANDOFF_DIR come from flow/handoff.mk.
-source flow/settings.tcl
+source [expr {[info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : "flow/settings.tcl"}]
 set_thread_count [expr {min($thread_count, [exec nproc])}]
 
 set final_dir $::env(FINAL_DIR)

@@ -1,7 +1,7 @@
 # Stand-alone constraints of one mode at one corner, for chip integration
 source flow/handoff_open.tcl
 set mode $::env(MODE)
-set source_sdc constraints/$mode.sdc
+set source_sdc [set ${mode}_sdc]
 
 set ::clock_tree_built 1
 read_sdc $source_sdc

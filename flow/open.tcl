@@ -1,5 +1,5 @@
 # Libraries and technology for every stage
-source flow/settings.tcl
+source [expr {[info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : "flow/settings.tcl"}]
 set_thread_count $thread_count
 
 read_lef $tech_lef

@@ -153,9 +153,13 @@ proc move_port {name x} {
   }
   error "no free track for $name near x = [expr {double($x) / $units}] um"
 }
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  move_port scan_in\[$chain\] [lindex $chains $chain 0 1]
-  move_port scan_out\[$chain\] [lindex $chains $chain end 1]
+# Ports copied from an earlier release's abstract stay where they are. Its chains were numbered from the
+# west as these are, so each chain still ends under its own ports.
+if {$pin_lef eq ""} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    move_port scan_in\[$chain\] [lindex $chains $chain 0 1]
+    move_port scan_out\[$chain\] [lindex $chains $chain end 1]
+  }
 }
 
 # Stitching

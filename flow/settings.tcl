@@ -25,6 +25,7 @@ foreach vt {LVT RVT SLVT} {
 }
 foreach master $macro_masters { lappend slow_libs $lib_dir/$master.lib }
 set func_sdc constraints/func.sdc
+set mbist_sdc constraints/mbist.sdc
 
 # Fast corner, 0.77 V and 0 C, for hold from the clock tree on
 # The macros have one typical view, which serves both corners.
@@ -71,6 +72,8 @@ set tap_distance 25
 set row_min_width 5.0
 
 # Pins
+# Empty: placed by edge. An abstract's path: copied from it.
+set pin_lef ""
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
@@ -113,6 +116,10 @@ set macro_stack_columns 4
 # Scan
 set scan_chains 16
 set scan_leaf_band 10
+
+# Spares
+# Groups on a square grid of this pitch in um, laid down before detailed placement. 0: none.
+set spare_pitch 0
 
 # Placement
 set place_density 0.60

@@ -4,7 +4,7 @@ source flow/open.tcl
 set mode $::env(MODE)
 read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [set ${mode}_sdc]
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 

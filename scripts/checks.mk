@@ -87,7 +87,9 @@ clock-tree-selftest: $(FINAL_DEF)
 
 # Floorplan and scan targets on the placed, stitched layout
 floorplan-check: $(FLOORPLAN_CHECK_DEF) $(SCAN_DESCRIPTION)
-	python3 scripts/check_floorplan.py --scan stitched --chains $(SCAN_DESCRIPTION) $(FLOORPLAN_CHECK_DEF)
+	python3 scripts/check_floorplan.py --scan stitched --chains $(SCAN_DESCRIPTION) --settings $(LAYOUT_SETTINGS) \
+	  $(FLOORPLAN_CHECK_DEF)
 
 floorplan-check-selftest: $(FLOORPLAN_CHECK_DEF) $(SCAN_DESCRIPTION)
-	python3 scripts/check_floorplan.py --scan stitched --chains $(SCAN_DESCRIPTION) --selftest $(FLOORPLAN_CHECK_DEF)
+	python3 scripts/check_floorplan.py --scan stitched --chains $(SCAN_DESCRIPTION) --settings $(LAYOUT_SETTINGS) \
+	  --selftest $(FLOORPLAN_CHECK_DEF)

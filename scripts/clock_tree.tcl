@@ -1,5 +1,5 @@
 # Clock insertion delay and skew at the port registers of clk and cfg_clk, one corner a session
-source flow/settings.tcl
+source [expr {[info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : "flow/settings.tcl"}]
 
 foreach name {CLOCK_TREE_CORNER CLOCK_TREE_DEF CLOCK_TREE_REPORT} {
   if {![info exists ::env($name)]} { error "clock tree: $name is not set" }

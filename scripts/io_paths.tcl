@@ -1,5 +1,5 @@
 # Timing paths from input ports to output ports, in one mode at one corner
-source flow/settings.tcl
+source [expr {[info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : "flow/settings.tcl"}]
 set_thread_count [expr {min($thread_count, [exec nproc])}]
 
 foreach name {IO_PATHS_MODE IO_PATHS_CORNER IO_PATHS_DEF IO_PATHS_SPEF IO_PATHS_REPORT} {
@@ -11,7 +11,7 @@ set def_file $::env(IO_PATHS_DEF)
 set spef_file $::env(IO_PATHS_SPEF)
 set report_file $::env(IO_PATHS_REPORT)
 if {$mode ni {func mbist shift}} { error "io paths: mode $mode, func, mbist or shift expected" }
-set sdc_file constraints/$mode.sdc
+set sdc_file [set ${mode}_sdc]
 foreach file [list $def_file $spef_file $sdc_file] {
   if {![file isfile $file] || [file size $file] == 0} { error "io paths: no $file" }
 }

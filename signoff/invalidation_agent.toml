@@ -3,6 +3,19 @@ include = ["signoff/invalidation_agent.limits.toml", "signoff/invalidation_agent
 design = "design.json"
 patience = 3
 
+# Modes at 900 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The layout flow's build folder; -D build=build/NAME judges another one
 [vars]
 build = "build/flow"

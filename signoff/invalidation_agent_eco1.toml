@@ -3,6 +3,19 @@ include = ["signoff/invalidation_agent_eco1.limits.toml", "signoff/invalidation_
 design = "build/eco1/design.json"
 patience = 3
 
+# Modes at 900 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The ECO's build folder, and that of the 1.0 layout it starts from
 [vars]
 build = "build/eco1"
