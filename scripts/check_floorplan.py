@@ -9,11 +9,19 @@ import re
 import sys
 
 ROW_HEIGHT = 0.27
+SPARE = re.compile(r'spare_g\d+_\w+')
 
 
 def read_settings(path):
+    """Settings as set last, in the file and the files that it sources, as the layout tool reads them."""
     settings = {}
     for line in open(path):
+        source = re.match(r'\s*source\s+(.*?)\s*$', line)
+        if source:
+            if not re.fullmatch(r'[\w./-]+', source.group(1)):
+                raise ValueError(f'{path} sources {source.group(1)}, which this check cannot follow')
+            settings.update(read_settings(source.group(1)))
+            continue
         match = re.match(r'\s*set\s+(\w+)\s+(\S+)\s*$', line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -98,6 +106,10 @@ def is_register(master):
     return re.match(r'(DFF|SDF|DHL|DLL)', master) is not None
 
 
+def is_spare(name):
+    return SPARE.fullmatch(name) is not None
+
+
 def scan_twin(name, master):
     """Master that scan replacement gives a flop, as the floorplan counts it."""
     match = re.fullmatch(r'DFFHQNx(\d)_ASAP7_75t_(\w+)', master)
@@ -127,8 +139,8 @@ def utilization_of(design, settings, sizes, twins):
     return area / core_area, core_area
 
 
-def trace_chains(design):
-    """Scan chains from scan_in ports through SI pins, buffers and inverters between flops."""
+def scan_links(design):
+    """Net of each driving pin and port, and a step from a net to the next SI pin or scan_out port."""
     masters = {c[0]: c[1] for c in design['components']}
     loads = {}
     drivers = {}
@@ -156,6 +168,12 @@ def trace_chains(design):
             level = following
         return None, None
 
+    return drivers, step
+
+
+def trace_chains(design):
+    """Scan chains from scan_in ports through SI pins, buffers and inverters between flops."""
+    drivers, step = scan_links(design)
     chains = {}
     for port in sorted(p for p in (n for n, *_ in design['pins']) if re.fullmatch(r'scan_in\[\d+\]', p)):
         cells = []
@@ -206,6 +224,35 @@ def clock_domain_flops(design, port):
             elif not master.startswith('fakeram') and not (master.startswith('ICG') and pin != 'CLK'):
                 pending.extend(outputs.get(inst, []))
     return flops, port_net is not None
+
+
+def spare_flop_faults(design, spare_flops, chains):
+    """Spare flops found on a scan chain, and spare flop inputs that no tie cell drives."""
+    masters = {c[0]: c[1] for c in design['components']}
+    drivers, step = scan_links(design)
+    chain_cells = {cell for _, _, cells in chains.values() for cell in cells}
+    chain_nets = {net for (inst, pin), net in drivers.items()
+                  if inst in chain_cells or (inst == 'PIN' and pin.startswith('scan_in'))}
+    tie_nets = set()
+    pins_of = {}
+    for net, pins in design['nets'].items():
+        for inst, pin in pins:
+            if inst in spare_flops:
+                pins_of.setdefault(inst, {})[pin] = net
+            elif masters.get(inst, '').startswith('TIE') and pin in ('H', 'L'):
+                tie_nets.add(net)
+
+    on_chain = []
+    untied = []
+    for inst, master in sorted(spare_flops.items()):
+        pins = pins_of.get(inst, {})
+        outputs = [net for pin, net in pins.items() if pin in ('Q', 'QN')]
+        if inst in chain_cells or pins.get('SI') in chain_nets or any(step(net)[0] for net in outputs):
+            on_chain.append(inst)
+        needed = {'CLK', 'D'} | ({'SI', 'SE'} if master.startswith('SDF') else set())
+        inputs = needed | {pin for pin in pins if pin not in ('Q', 'QN')}
+        untied += [f'{inst} {pin}' for pin in sorted(inputs) if pins.get(pin) not in tie_nets]
+    return on_chain, untied
 
 
 def check_description(description, chains, chain_count, check):
@@ -369,7 +416,10 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
 
     # Scan replacement
     # Synthesis keeps only the synchronizers as modules, so their flops are the ones with a hierarchy divider.
-    cells = [c for c in design['components'] if not is_macro(c[1], sizes)]
+    # Spare cells, made after stitching, are neither scan flops nor plain flops.
+    cells = [c for c in design['components'] if not is_macro(c[1], sizes) and not is_spare(c[0])]
+    spares = [c for c in design['components'] if is_spare(c[0])]
+    spare_flops = {c[0]: c[1] for c in spares if is_register(c[1])}
     plain = [c[0] for c in cells if is_register(c[1]) and not c[1].startswith('SDF') and '/' not in c[0]]
     scan = {c[0] for c in cells if c[1].startswith('SDFH')}
     check(scan and not plain, f'{len(scan)} scan flops, {len(plain)} plain flops outside the synchronizers'
@@ -407,6 +457,7 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
             net = buffer_input[inst]
         return net, inverted
 
+    chains = {}
     if scan_mode == 'unstitched':
         apart = [inst for inst in scan if 'SI' not in pins_of.get(inst, {}) or 'D' not in pins_of.get(inst, {})
                  or source(pins_of[inst]['SI']) != source(pins_of[inst]['D'])]
@@ -444,6 +495,16 @@ def run_checks(design, settings, sizes, floorplan, scan_mode, tolerance, growth,
             check(False, 'no scan description given')
         else:
             check_description(description, chains, chain_count, check)
+
+    # Spare flops
+    # Their clock, data, scan input and scan enable are tied, which keeps them off the clock nets and the
+    # chains. One found on a chain means the stitcher or a later stage did not pass over it.
+    on_chain, untied = spare_flop_faults(design, spare_flops, chains)
+    if report:
+        print(f'note  {len(spares)} spare cells passed over, {len(spare_flops)} of them flops')
+    if scan_mode == 'stitched':
+        check(not on_chain, 'no spare flop on a scan chain' + (f' ({on_chain[:3]})' if on_chain else ''))
+    check(not untied, f'{len(spare_flops)} spare flops with every input tied' + (f' ({untied[:3]})' if untied else ''))
     return faults
 
 
@@ -540,6 +601,54 @@ def stitched_damages(text, description):
     return cases
 
 
+def spare_cases(text, description):
+    """Spare flops tied beside the chains, which must pass, and spare flops spliced into a chain, which must
+    fail, each a name, a layout and the fault expected (None for a pass)."""
+    cells = description['chains'][5]['cells']
+    after = cells[len(cells) // 2]['name']
+    nets = text.index('\nNETS ')
+    raw = next(match.group(1) for match in re.finditer(r'\( (\S+) SI \)', text[nets:])
+               if match.group(1).replace('\\', '') == after)
+    place = re.search(r'^    - ' + re.escape(raw) + r' \S+ \+ PLACED (\( -?\d+ -?\d+ \) \w+) ;', text, re.M).group(1)
+
+    # Two new groups after any that the layout holds already
+    last = max([int(number) for number in re.findall(r'\bspare_g(\d+)_', text[:nets])], default=89)
+    scan_group, plain_group = f'spare_g{last + 1:02d}', f'spare_g{last + 2:02d}'
+
+    def with_spares(layout, added_nets):
+        components = [f'{scan_group}_flop SDFHx1_ASAP7_75t_R', f'{scan_group}_nand2 NAND2x1_ASAP7_75t_R',
+                      f'{scan_group}_tielo TIELOx1_ASAP7_75t_R', f'{plain_group}_flop DFFHQNx1_ASAP7_75t_R',
+                      f'{plain_group}_tielo TIELOx1_ASAP7_75t_R']
+        for section_name, entries in (('COMPONENTS', [f'{c} + PLACED {place}' for c in components]),
+                                      ('NETS', added_nets)):
+            count = int(re.search(rf'^{section_name} (\d+) ;', layout, re.M).group(1))
+            layout = re.sub(rf'^{section_name} \d+ ;', f'{section_name} {count + len(entries)} ;', layout,
+                            count=1, flags=re.M)
+            lines = ''.join(f'\n    - {entry} ;' for entry in entries)
+            layout = layout.replace(f'\nEND {section_name}', lines + f'\nEND {section_name}', 1)
+        return layout
+
+    def tie(group, pins):
+        return f'{group}_tie ' + ' '.join(f'( {group}_{pin} )' for pin in pins) + f' ( {group}_tielo L ) + USE SIGNAL'
+
+    scan_flop = ['flop CLK', 'flop D', 'flop SE', 'flop SI', 'nand2 A', 'nand2 B']
+    plain_flop = ['flop CLK', 'flop D']
+    link = f'( {raw} SI )'
+    cases = [('tied spare flops beside the chains', with_spares(text, [tie(scan_group, scan_flop),
+                                                                       tie(plain_group, plain_flop)]), None)]
+
+    # The scan input of the flop after the middle of a chain taken from the spare's output
+    spliced = with_spares(text.replace(link, f'( {scan_group}_flop SI )', 1), [
+        tie(scan_group, [pin for pin in scan_flop if pin != 'flop SI']), tie(plain_group, plain_flop),
+        f'{scan_group}_link ( {scan_group}_flop QN ) {link} + USE SIGNAL'])
+    cases.append(('spare scan flop spliced into a chain', spliced, 'no spare flop on a scan chain'))
+    spliced = with_spares(text.replace(link, f'( {plain_group}_flop D )', 1), [
+        tie(scan_group, scan_flop), tie(plain_group, ['flop CLK']),
+        f'{plain_group}_link ( {plain_group}_flop QN ) {link} + USE SIGNAL'])
+    cases.append(('spare plain flop spliced into a chain', spliced, 'no spare flop on a scan chain'))
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('def_file', help='placed DEF; floorplan.def beside it gives the floorplan')
@@ -564,7 +673,11 @@ def main():
     if args.scan == 'stitched' and not args.chains:
         parser.error('--scan stitched needs --chains')
 
-    settings = read_settings(args.settings)
+    try:
+        settings = read_settings(args.settings)
+    except (OSError, ValueError) as fault:
+        print(f'settings: {fault}', file=sys.stderr)
+        return 1
     sizes = read_lef_sizes(args.lef_dir)
     if not sizes:
         print(f'no LEF in {args.lef_dir}', file=sys.stderr)
@@ -606,6 +719,17 @@ def main():
                 failures += 1
                 continue
             faults = checks(damaged, damaged_description)
+            caught = [fault for fault in faults if expected in fault]
+            print(('ok    ' if caught else 'FAIL  ') + f'{name} is caught' +
+                  (f': {caught[0]}' if caught else f' (faults: {faults[:2]})'))
+            failures += not caught
+        for name, layout, expected in spare_cases(text, description):
+            faults = checks(layout, description)
+            if expected is None:
+                print(('ok    ' if not faults else 'FAIL  ') + f'{name} pass' +
+                      (f' (faults: {faults[:2]})' if faults else ''))
+                failures += bool(faults)
+                continue
             caught = [fault for fault in faults if expected in fault]
             print(('ok    ' if caught else 'FAIL  ') + f'{name} is caught' +
                   (f': {caught[0]}' if caught else f' (faults: {faults[:2]})'))

@@ -46,12 +46,28 @@ def read_lef_sizes(folder):
     return sizes
 
 
-def read_setting(path, name):
+def settings_lines(path):
+    """Lines of a settings file with the files that it sources in their place."""
     for line in open(path):
+        source = re.match(r'\s*source\s+(.*?)\s*$', line)
+        if not source:
+            yield line
+        elif re.fullmatch(r'[\w./-]+', source.group(1)):
+            yield from settings_lines(source.group(1))
+        else:
+            raise ValueError(f'{path} sources {source.group(1)}, which this check cannot follow')
+
+
+def read_setting(path, name):
+    """The value that a settings file gives a name last, as the layout tool reads it."""
+    value = None
+    for line in settings_lines(path):
         match = re.match(r'\s*set\s+' + name + r'\s+(\S+)\s*$', line)
         if match:
-            return float(match.group(1))
-    raise ValueError(f'{path} does not set {name}')
+            value = float(match.group(1))
+    if value is None:
+        raise ValueError(f'{path} does not set {name}')
+    return value
 
 
 def components_of(text):

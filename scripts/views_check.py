@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Checks between the hand-off views of two releases.
 
-  views_check.py lef-pins OLD.lef NEW.lef          same outline, pins, directions and pin shapes
+  views_check.py lef-pins OLD.lef NEW.lef          same outline, pins, pin order, directions and pin shapes
   views_check.py lib-arc LIB FROM TO               no timing arc from pin FROM to pin TO
   views_check.py selftest OLD.lef NEW.lef LIB_WITH_ARC FROM TO
 """
@@ -60,6 +60,13 @@ def compare_lef(old_path, new_path):
             faults.append(f"pin {pin} added in {new_path}")
         elif old_pins[pin] != new_pins[pin]:
             faults.append(f"pin {pin} differs")
+    shared = set(old_pins) & set(new_pins)
+    old_order = [pin for pin in old_pins if pin in shared]
+    new_order = [pin for pin in new_pins if pin in shared]
+    if old_order != new_order:
+        position = next(i for i, (old, new) in enumerate(zip(old_order, new_order)) if old != new)
+        faults.append(f"pin order differs from position {position} "
+                      f"({old_order[position]} against {new_order[position]})")
     return faults, len(old_pins), old_size
 
 
@@ -136,6 +143,16 @@ def selftest(old_lef, new_lef, lib_with_arc, source, sink):
         open(damaged, "w").write(dropped)
         faults, _, _ = compare_lef(old_lef, damaged)
         print(f"selftest: a pin taken out gives {len(faults)} differences")
+        failures += not faults
+        blocks = list(re.finditer(r"^  PIN (\S+)$.*?^  END \1$\n", text, re.M | re.S))
+        if len(blocks) < 2:
+            raise Unreadable(f"{new_lef}: fewer than two pins to exchange")
+        first, second = blocks[0], blocks[1]
+        exchanged = text[:first.start()] + second.group(0) + first.group(0) + text[second.end():]
+        damaged = os.path.join(scratch, "exchanged_pins.lef")
+        open(damaged, "w").write(exchanged)
+        faults, _, _ = compare_lef(old_lef, damaged)
+        print(f"selftest: the first two pins exchanged give {len(faults)} differences")
         failures += not faults
         empty = os.path.join(scratch, "empty.lef")
         open(empty, "w").write("VERSION 5.8 ;\nEND LIBRARY\n")
