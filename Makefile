@@ -5,7 +5,7 @@ CONFIG := signoff/invalidation_agent.toml
 
 .PHONY: all bench lint model ci ci-bench signoff clean
 
-all: flow-final handoff eco-handoff
+all: flow-final handoff eco-handoff grade-handoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -15,6 +15,7 @@ include scripts/lanes16.mk
 include scripts/mutant_proofs.mk
 include scripts/io_paths.mk
 include eco/eco.mk
+include grade/grade.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := model/sram/*.sv model/cells/asap7_cells.sv
@@ -43,33 +44,44 @@ ci: tools-present
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
 	$(MAKE) --no-print-directory mutant-proofs || failed="$$failed mutant-proofs"; \
 	$(MAKE) --no-print-directory eco-design || failed="$$failed eco-design"; \
+	$(MAKE) --no-print-directory grade-ci || failed="$$failed grade-ci"; \
 	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
 	echo "make ci: every step passed"
 
-# Sign-off of both releases
-# From a clean checkout this builds release 1.0 through GDS and its hand-off, then the ECO of release 1.1
-# on it with its own hand-off, signs off both configurations side by side on cores of their own, and
-# runs the own checks of each release. A failing step does not stop the ones after it, and the last
-# line names every step that failed. The steps note their failures in a file, because the sign-off
-# command must stand on a line of its own: make -n runs every line that calls make.
+# Sign-off of the three releases
+# From a clean checkout this builds release 1.0 through GDS and its hand-off and then the ECO of release
+# 1.1 on it with its own hand-off, while the 1.0 GHz grade of release 1.2 is laid out on the other cores.
+# It signs off the three configurations side by side on cores of their own, and runs the own checks of
+# each release. A failing step does not stop the ones after it, and the last line names every step that
+# failed. The steps note their failures in a file, because the sign-off command must stand on a line of
+# its own: make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff
 ECO_SIGNOFF_OUT := build/signoff_eco1
-SIGNOFF_CPUS ?= 0-7
-ECO_SIGNOFF_CPUS ?= 8-14
+GRADE_SIGNOFF_OUT := build/signoff_grade
+SIGNOFF_CPUS ?= 0-4
+ECO_SIGNOFF_CPUS ?= 5-9
+GRADE_SIGNOFF_CPUS ?= 10-14
+GRADE_FLOW_CPUS ?= 8-14
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, which the record check compares.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := build/make_signoff.failed
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
-	-@$(MAKE) --no-print-directory flow-final || echo layout >> $(SIGNOFF_FAILED)
-	-@$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
-	-@$(MAKE) --no-print-directory eco-handoff || echo eco-layout >> $(SIGNOFF_FAILED)
+	-@{ $(MAKE) --no-print-directory flow-final || echo layout >> $(SIGNOFF_FAILED); \
+	    $(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED); \
+	    $(MAKE) --no-print-directory eco-handoff || echo eco-layout >> $(SIGNOFF_FAILED); } & \
+	  { $(MAKE) --no-print-directory grade-handoff FLOW_CPUS=$(GRADE_FLOW_CPUS) > build/make_grade.log 2>&1 \
+	    || echo grade-layout >> $(SIGNOFF_FAILED); } & \
+	  wait; tail -3 build/make_grade.log
 	-@{ taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT).log 2>&1 || echo signoff >> $(SIGNOFF_FAILED); } & \
 	  { taskset -c $(ECO_SIGNOFF_CPUS) signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(ECO_SIGNOFF_OUT).log 2>&1 || echo signoff-eco1 >> $(SIGNOFF_FAILED); } & \
-	  wait; cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log
+	  { taskset -c $(GRADE_SIGNOFF_CPUS) signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(GRADE_SIGNOFF_OUT).log 2>&1 || echo signoff-1ghz >> $(SIGNOFF_FAILED); } & \
+	  wait; cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log
 	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	-@$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
+	-@$(MAKE) --no-print-directory grade-checks || echo grade-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"
