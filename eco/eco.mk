@@ -32,7 +32,7 @@ ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 # The 1.0 rules that run again in the ECO's folder see none of the ECO's own.
 ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 
-.PHONY: eco-sources eco-design eco-route eco-final eco-picture eco-handoff eco-handoff-compare eco-views eco-checks eco-selftests eco-signoff \
+.PHONY: eco-sources eco-design eco-route eco-final eco-picture eco-picture-marked eco-handoff eco-handoff-compare eco-views eco-checks eco-selftests eco-signoff \
   spare-check spare-check-selftest views-check views-check-selftest
 
 # The ECO's stamps sit in its own folder, as they do for the runs of the 1.0 rules there.
@@ -109,6 +109,13 @@ eco-handoff: eco-final $(ECO_PATCHED)
 
 eco-picture: eco-final
 	$(ECO_AS_FLOW) flow-picture
+
+# The routed layout of 1.1 with the ECO's cells and the spares marked
+eco-picture-marked: eco-final
+	python3 flow/picture_marked.py $(ECO_FINAL_DEF) $(ECO_BUILD)/final/routed_marked.png \
+	  --base-cells $(ECO_BUILD)/eco_start_cells.txt \
+	  --mark "ECO cells: cones, repair and hold buffers" '#e8101c' 'eco1_*' 'rebuffer*' 'load_slew*' 'remap*' 'hold*' \
+	  --mark "spare cells" '#1060e0' 'spare_g*'
 
 # The 1.1 model against its routed block, as for 1.0
 eco-handoff-compare: eco-handoff

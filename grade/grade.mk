@@ -24,7 +24,7 @@ GRADE_SLOT_LEF := views/release-1.1/invalidation_agent.lef
 ifneq ($(FLOW_BUILD),$(GRADE_BUILD))
 
 .PHONY: grade-sources grade-design grade-floorplan grade-place grade-final grade-handoff grade-views grade-picture \
-  grade-ci
+  grade-handoff-compare grade-checks grade-selftests grade-ci
 
 GRADE_SAVED_STAMPS := $(STAMPS)
 STAMPS := $(GRADE_BUILD)/stamps
@@ -69,8 +69,15 @@ grade-place: $(GRADE_PATCHED)
 grade-final: $(GRADE_PATCHED)
 	$(GRADE_FLOW) flow-final
 
+# The routed layout with the macros labelled, the spare groups and the worst setup paths at SS marked
+GRADE_PATHS := $(GRADE_BUILD)/final/worst_paths.txt
 grade-picture: grade-final
-	$(GRADE_FLOW) flow-picture
+	$(call run_logged,FLOW_BUILD=$(GRADE_BUILD) LAYOUT_SETTINGS=$(GRADE_SETTINGS) PATHS_OUT=$(GRADE_PATHS) PATHS_COUNT=5 \
+	  $(LAYOUT) flow/worst_path_cells.tcl,$(GRADE_BUILD)/final/worst_paths.log)
+	python3 flow/picture_marked.py $(GRADE_BUILD)/final/invalidation_agent.def $(GRADE_BUILD)/final/routed_marked.png \
+	  --mark "spare cells" '#1060e0' 'spare_g*' --paths $(GRADE_PATHS) \
+	  --macro 'g_dir_ram*' directory --macro 'u_payload_ram*' payload --macro 'u_state_ram*' 'command state' \
+	  --macro 'g_cursor_ram*' cursor --macro 'g_itag_ram*' ITag
 
 # Hand-off of the grade in its own folder, with its spare list
 GRADE_FINAL_DEF := $(GRADE_BUILD)/final/invalidation_agent.def
