@@ -39,12 +39,13 @@ pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
 set dbu [$block getDbUnitsPerMicron]
 set m8 [[ord::get_db_tech] findLayer M8]
 set clearance [expr {round($m8_macro_clearance * $dbu)}]
+set side_clearance [expr {round(($m8_macro_clearance + $m8_macro_join) * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  lappend macro_boxes [list [expr {[$box xMin] - $side_clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $side_clearance}] [expr {[$box yMax] + $clearance}]]
 }
 
 pdngen -reset
@@ -59,6 +60,7 @@ pdngen
 foreach blockage $macro_blockages { odb::dbObstruction_destroy $blockage }
 
 set core [$block getCoreArea]
+set strap_ends {}
 set half_width [expr {round($m8_width * $dbu / 2)}]
 set shortest [expr {round(2 * $m9_pitch * $dbu)}]
 foreach net_name {VDD VSS} first [list $m8_power_rail [expr {$m8_power_rail + $m8_ground_step}]] {
@@ -84,6 +86,7 @@ foreach net_name {VDD VSS} first [list $m8_power_rail [expr {$m8_power_rail + $m
       lassign $piece start end
       if {$end - $start < $shortest} continue
       odb::dbSBox_create $wire $m8 $start $bottom $end $top STRIPE
+      if {$m8_macro_join > 0} { lappend strap_ends $net_name $centre $start $end }
     }
   }
 }
@@ -95,6 +98,7 @@ foreach net_name {VDD VSS} first [list $m8_power_rail [expr {$m8_power_rail + $m
 # over the edge into a macro abutting it. These straps carry current across the macro, where the rows'
 # straps stop.
 set bar_width [expr {round($m8_macro_width * $dbu)}]
+set bar_straps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -116,9 +120,118 @@ foreach inst [$block getInsts] {
         if {$low < [$box yMin] || $high > [$box yMax]} continue
         odb::dbSBox_create $wire $m8 [expr {[$box xMin] + [$bar xMin]}] $low \
           [expr {[$box xMax] - [$bar xMin]}] $high STRIPE
+        lappend bar_straps $net_name $centre [expr {[$box xMin] + [$bar xMin]}] [expr {[$box xMax] - [$bar xMin]}]
       }
     }
   }
+}
+
+# Joins of the macros' M8 straps to the rows' straps
+# Without them a macro's straps reach no strap beside it, and a macro with no bump of a net above it is
+# fed over the M9 straps from its top and bottom ends alone, up to 42 um and more. A rows' strap cut by a
+# macro then stops m8_macro_join further out and jogs onto the macro's strap on the nearest bar of its
+# net, at most 0.384 um off. The jog is a piece of M8 across the strap's end, from its own line to the
+# bar's. Over every offset of the bars to the rails, jogs of neighbouring straps stay 0.064 um apart.
+if {$m8_macro_join > 0} {
+  set join_width [expr {round($m8_macro_width * $dbu)}]
+  set half_row [expr {round($m8_width * $dbu / 2)}]
+  set half_bar [expr {$bar_width / 2}]
+  set reach [expr {round(0.384 * $dbu)}]
+  set joins 0
+  set skipped 0
+  set min_step [expr {round(0.04 * $dbu)}]
+  foreach {net_name centre start end} $strap_ends {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach {bar_net bar_centre bar_start bar_end} $bar_straps {
+      if {$bar_net ne $net_name || abs($bar_centre - $centre) >= $reach} continue
+      # The jog's edges must meet the strap's edges exactly or at least one M8 step (0.04 um) apart.
+      set steps [list [expr {abs(($bar_centre + $half_bar) - ($centre + $half_row))}] \
+        [expr {abs(($bar_centre - $half_bar) - ($centre - $half_row))}]]
+      if {[llength [lsearch -all -inline -exact -integer -not $steps 0]] > 0 &&
+          [tcl::mathfunc::min {*}[lmap step $steps {expr {$step == 0 ? $min_step : $step}}]] < $min_step} {
+        incr skipped
+        continue
+      }
+      foreach {tip macro_edge} [list $end [expr {$end + $side_clearance}] $start [expr {$start - $side_clearance}]] {
+        if {$macro_edge < $bar_start - $clearance || $macro_edge > $bar_end + $clearance} continue
+        if {abs($macro_edge - $bar_start) > round(0.2 * $dbu) && abs($macro_edge - $bar_end) > round(0.2 * $dbu)} continue
+        set overlap [expr {round(0.1 * $dbu)}]
+        set bar_tip [expr {abs($macro_edge - $bar_start) < abs($macro_edge - $bar_end) ? $bar_start + $overlap \
+          : $bar_end - $overlap}]
+        odb::dbSBox_create $wire $m8 [expr {$tip - $join_width / 2}] \
+          [expr {min($centre - $half_row, $bar_centre - $half_bar)}] [expr {$tip + $join_width / 2}] \
+          [expr {max($centre + $half_row, $bar_centre + $half_bar)}] STRIPE
+        odb::dbSBox_create $wire $m8 [expr {min($tip, $bar_tip)}] [expr {$bar_centre - $half_bar}] \
+          [expr {max($tip, $bar_tip)}] [expr {$bar_centre + $half_bar}] STRIPE
+        incr joins
+      }
+    }
+  }
+  puts "pdn: $joins joins of rows' M8 straps to macro straps, $skipped bars passed over for a short M8 step"
+}
+
+# Vias where M8 crosses M9 without one
+# The grid builder removes the stacks onto a macro's bars under an M9 strap that covers the macro only in
+# part, and at several macros that is the strap under a bump. A second pass over the finished wiring puts
+# M8 to M9 vias at every crossing of one net still without one, mostly the macros' straps under those
+# partial M9 straps and the joins.
+if {$m8_m9_crossing_vias} {
+  pdngen -reset
+  set_voltage_domain -power VDD -ground VSS
+  define_pdn_grid -name built -existing
+  add_pdn_connect -grid built -layers {M8 M9} -cut_pitch $cut_pitch
+  pdngen -failed_via_report $build_dir/pdn_failed_crossing_vias.rpt
+}
+
+# More cuts from M5 to M6 in the macros' stacks
+# The kit's rule from M5 to M6 is meant for routing and gives a single cut, over half of a stack's
+# resistance. Copies of that cut are added along the stack's pads at the stack's cut pitch, where the
+# pads below and above enclose them, up to macro_stack_m6_cuts cuts a stack.
+if {$macro_stack_m6_cuts > 1} {
+  set pitch [expr {round($cut_pitch * $dbu)}]
+  set added 0
+  foreach net_name {VDD VSS} {
+    set pads {}
+    set cuts {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
+        set key [join [$box getViaXY] ,]
+        switch -glob [$via getName] {
+          via5_6_*_1_1_* { lappend cuts [list $wire $via $box $key] }
+          via6_7_* - VIA45_* { dict lappend pads $key [list [$box xMin] [$box xMax]] }
+        }
+      }
+    }
+    foreach cut $cuts {
+      lassign $cut wire via box key
+      if {![dict exists $pads $key] || [llength [dict get $pads $key]] < 2} continue
+      lassign [$box getViaXY] x y
+      set inside 0
+      foreach macro $macro_boxes {
+        lassign $macro low_x low_y high_x high_y
+        if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} { set inside 1; break }
+      }
+      if {!$inside} continue
+      set left [tcl::mathfunc::max {*}[lmap pad [dict get $pads $key] { lindex $pad 0 }]]
+      set right [tcl::mathfunc::min {*}[lmap pad [dict get $pads $key] { lindex $pad 1 }]]
+      set half [expr {([$box xMax] - [$box xMin]) / 2}]
+      set count 1
+      for {set step 1} {$count < $macro_stack_m6_cuts} {incr step} {
+        set placed 0
+        foreach offset [list [expr {-$step * $pitch}] [expr {$step * $pitch}]] {
+          if {$count >= $macro_stack_m6_cuts} break
+          if {$x + $offset - $half < $left || $x + $offset + $half > $right} continue
+          odb::dbSBox_create $wire $via [expr {$x + $offset}] $y STRIPE
+          incr count
+          incr added
+          incr placed
+        }
+        if {!$placed} break
+      }
+    }
+  }
+  puts "pdn: $added cuts from M5 to M6 added to the macros' stacks"
 }
 
 # Every supply reaches every pin

@@ -104,6 +104,10 @@ set m8_power_rail 0.27
 set m8_ground_step 0.81
 set m8_macro_width 0.32
 set m8_macro_clearance 0.1
+# Release 1.0 has none of the following: rows' M8 straps that stop this far (um) beyond the macro
+# clearance and jog onto a macro's straps (0 for none), and M8 to M9 vias at crossings left without one.
+set m8_macro_join 0
+set m8_m9_crossing_vias 0
 
 # Stacked vias
 # Cuts from M8 to M9 at 0.114 um, which the GDS check accepts. A stack onto a macro bar takes at most four
@@ -112,6 +116,8 @@ set m8_macro_clearance 0.1
 set cut_pitch 0.114
 set rail_stack_columns 2
 set macro_stack_columns 4
+# Cuts from M5 to M6 in a macro stack: the kit's rule gives one, and more are copied in beside it.
+set macro_stack_m6_cuts 1
 
 # Scan
 set scan_chains 16
