@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice before design work, against the requirements and
-the plan alone. Bench runs are named by their plusargs (``test=filter``), and
+the plan alone, and its section on release 1.2 once more before that release. Bench runs are named by their plusargs (``test=filter``), and
 the directed tests inside them carry the finding's id in a comment.
 
 First review
@@ -232,3 +232,82 @@ one settled is in the interface specification.
        one cycle ahead of the controller's active register.
      - ``test=bist`` and ``test=bist`` with a fault: commands offered at
        each offset around the start write
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, the 1.0 GHz grade, was reviewed once before work on
+it. Its findings are G1 to G6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The period was set once in the func constraints, which every release
+       read. Set to 1000 ps it would have rebuilt 1.0 at the new clock and
+       broken its record, its views and 1.1's list of swept gates. Left at
+       1111 ps, the grade would have been synthesized and repaired at the old
+       clock, and its workload run at the old clock too.
+     - serious
+     - One period per release in its own ``func.sdc``, from which every port
+       delay and bound derives, read by synthesis, the layout, the sign-off
+       modes and the hand-off. The grade's design description runs every
+       bench test at ``+period_ns=1.000``.
+     - ``make signoff``: the final DEFs of 1.0 and 1.1 byte-identical to those
+       of release-1.1, both records compared, and the grade's report at
+       1.0 ns with its power check passing
+   * - G2
+     - A grade SDC that only made ``clk`` again would keep port delays of 444
+       and 555 ps and bounds of 1111 ps, the sign-off's sdc check would still
+       pass, and the die would read 1111 ps from the hand-off.
+     - serious
+     - Every delay and bound derives from the grade's period, and
+       ``scripts/sdc_period_check.py`` requires ``clk`` and the ``rst_n`` and
+       crossing bounds at 1000 ps in the grade's hand-off SDCs.
+     - ``make grade-checks``, and ``make grade-selftests``, in which the check
+       fails on 1.1's hand-off SDCs
+   * - G3
+     - Only ``tb/`` was held fixed at first, though the grade is judged by
+       1.1's bench patch and the reference model too.
+     - serious
+     - The locked files include ``tb/``, 1.1's bench patch and the reference
+       model. The grade's own bench patch changes the expected AGENT_ID and
+       nothing else.
+     - the sign-off's lock check passing on all three configurations, and the
+       grade's bench with 15 of 15 runs. The lock check itself is the
+       sign-off command's and is not tested here.
+   * - G4
+     - Spares created during placement would stop the stitcher on an unclocked
+       flop, show up as missing scan flops in the floorplan and scan check, and
+       stop the tree builder as dont_touch flops.
+     - serious
+     - Spares are created after stitching and before the tree, dont_touch on
+       the gates alone, and the check passes over them but fails on a spare
+       flop found on a chain.
+     - the grade's floorplan and scan check and its self-test (two spliced
+       spare flops caught), the spare check and the scan flush on the final
+       netlist, and a clock tree log without an error
+   * - G5
+     - A fresh layout would place pins by edge, move the scan ports to new
+       chain ends and move the M9 straps, so its abstract would not fit 1.1's
+       slot, and the clock insertion delay would change unannounced.
+     - moderate
+     - Every pin is copied from 1.1's abstract and the scan ports stay, the M9
+       straps and the M5 corridor stay and the grid is strengthened below M9.
+       The integration notes give the grade's insertion delay.
+     - the views check, 511 pins, their order and the outline equal to 1.1's
+       on the floorplan (CI) and at hand-off
+   * - G6
+     - With 1.1's AGENT_ID the grade could not be told from 1.1, though
+       TIMEOUT's reset value means 18.6 ms on 1.1 and 16.8 ms on the grade.
+     - moderate
+     - AGENT_ID 0x49410102 by a patch after 1.1's, with a bench patch that
+       changes only the expected values.
+     - the grade's bench and four-state check, and the sign-off's equivalence
+       of the grade's layout with its patched synthesis

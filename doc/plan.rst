@@ -377,6 +377,60 @@ spare stands in a macro halo or the keep-out (``make spare-check``, run eco-1).
 The list of spares, with each cell's name, master, group and place, comes with
 the hand-off.
 
+Release 1.2, the 1.0 GHz grade
+------------------------------
+
+Release 1.2 is a faster grade of the same agent for the die's next revision.
+``clk`` runs at 1.000 ns in ``func`` and ``mbist`` and everything else stays
+as in 1.1. The grade is laid out anew from ``rtl/`` with the patches of 1.1
+and one of its own, which sets AGENT_ID to 0x49410102, because TIMEOUT counts
+ticks of 1,024 ``clk`` cycles and software must know which clock it has
+(16.8 ms at reset on the grade against 18.6 ms on 1.1). Cycle counts are
+those of 1.1, and no other RTL change was needed.
+
+Each release sets its ``clk`` period once, in its ``func.sdc``
+(``constraints/func.sdc`` at 1111 ps for 1.0 and 1.1,
+``constraints/1ghz/func.sdc`` at 1000 ps for the grade), and every port delay
+and the ``rst_n`` and crossing bounds derive from it in the shared
+``constraints/functional.sdc``. Synthesis, the layout stages, the sign-off
+modes and the hand-off constraints read the release's file through its
+settings, so 1.0 and 1.1 rebuild unchanged.
+
+At the slow corner 1,000 ps less the uncertainty and derate leaves about
+920 ps, and a macro read and setup take about 295 ps of it. Synthesized at
+1000 ps, the grade met that at placement with the floorplan of 1.0 (run
+grade-place-1), so the macros, channels, keep-out and pins stay where 1.1 has
+them. The two paths that bound 1.0, the splitter's pick into its tag register
+across the payload column and the completion matcher's count, came out of
+synthesis with fewer levels and faster cells and hold 74 to 96 ps at
+placement.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis and the repair steps pick each cell's flavour by slack from all
+three libraries, RVT leaking least. The tree's buffers are LVT. We allow SLVT
+on up to 32% of the cells and LVT freely, and set no flavour by hand, because
+no path of the grade needed more than synthesis and repair chose. The grade
+has 5.4% SLVT and 10.9% LVT cells, against 4.3% and 7.1% in 1.1, and its
+leakage stays under 2 mW at the typical corner.
+
+Spares and grid
+~~~~~~~~~~~~~~~
+
+Spare groups of the mix of 1.1 (section Spare cells) are designed in. They are
+planned on the legal placement after scan stitching and created before the
+clock tree, dont_touch on the gates only, since the tree builder stops on a
+dont_touch flop. The floorplan and scan check fails on a spare flop found on
+a chain.
+
+The macros draw 10/9 of their 900 MHz power, and the grid of 1.1 read 3.03% of
+drop on VDD at the grade's power. The M9 straps stay, because the die's bumps
+land on them, and the grid is strengthened below them (run grid-2). The rows'
+M8 straps that a macro cuts now jog onto the macro's own M8 strap on the
+nearest bar of their net, so a macro without a bump column above it is fed
+from its sides, and M9 straps that cover a macro only in part get their M8 vias.
+
 Pipelines
 ---------
 
