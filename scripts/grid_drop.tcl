@@ -111,7 +111,7 @@ if {$limits_file ne "none"} {
   set reading 0
   set file [open $limits_file]
   while {[gets $file line] >= 0} {
-    if {[regexp {^\[([\w.]+)\]\s*$} $line -> section]} { set reading [expr {$section eq "power.macro_mw"}]; continue }
+    if {[regexp {^\[\[?([\w.]+)\]\]?\s*$} $line -> section]} { set reading [expr {$section eq "power.macro_mw"}]; continue }
     if {!$reading || [regexp {^\s*(#.*)?$} $line]} continue
     if {![regexp {^\s*(\w+)\s*=\s*([\d.]+)\s*(#.*)?$} $line -> master milliwatts]} {
       error "grid drop: $limits_file: unparsed line: $line"
