@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
 # fed over the M9 straps from its top and bottom ends alone, up to 42 um and more. A rows' strap cut by a
 # macro then stops m8_macro_join further out and jogs onto the macro's strap on the nearest bar of its
 # net, at most 0.384 um off. The jog is a piece of M8 across the strap's end, from its own line to the
-# bar's. Over every offset of the bars to the rails, jogs of neighbouring straps stay 0.064 um apart.
+# bar's.
 if {$m8_macro_join > 0} {
   set join_width [expr {round($m8_macro_width * $dbu)}]
   set half_row [expr {round($m8_width * $dbu / 2)}]
@@ -139,9 +139,12 @@ if {$m8_macro_join > 0} {
   set reach [expr {round(0.384 * $dbu)}]
   set joins 0
   set skipped 0
+  set crowded_joins 0
+  set candidates {}
+  set neighbour [expr {round(0.5 * $dbu)}]
   set min_step [expr {round(0.04 * $dbu)}]
+  foreach net_name {VDD VSS} { odb::dbSWire_create [$block findNet $net_name] ROUTED }
   foreach {net_name centre start end} $strap_ends {
-    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     foreach {bar_net bar_centre bar_start bar_end} $bar_straps {
       if {$bar_net ne $net_name || abs($bar_centre - $centre) >= $reach} continue
       # The jog's edges must meet the strap's edges exactly or at least one M8 step (0.04 um) apart.
@@ -158,16 +161,37 @@ if {$m8_macro_join > 0} {
         set overlap [expr {round(0.1 * $dbu)}]
         set bar_tip [expr {abs($macro_edge - $bar_start) < abs($macro_edge - $bar_end) ? $bar_start + $overlap \
           : $bar_end - $overlap}]
-        odb::dbSBox_create $wire $m8 [expr {$tip - $join_width / 2}] \
-          [expr {min($centre - $half_row, $bar_centre - $half_bar)}] [expr {$tip + $join_width / 2}] \
-          [expr {max($centre + $half_row, $bar_centre + $half_bar)}] STRIPE
-        odb::dbSBox_create $wire $m8 [expr {min($tip, $bar_tip)}] [expr {$bar_centre - $half_bar}] \
-          [expr {max($tip, $bar_tip)}] [expr {$bar_centre + $half_bar}] STRIPE
-        incr joins
+        lappend candidates [list $bar_centre $net_name $centre $tip $bar_tip]
       }
     }
   }
-  puts "pdn: $joins joins of rows' M8 straps to macro straps, $skipped bars passed over for a short M8 step"
+
+  # Joins of the two nets on neighbouring bars would run side by side 0.064 um apart up to their jogs,
+  # whose short edges then break M8's wider spacing beside short edges, so of two such joins at one macro
+  # side only the lower is made.
+  set made {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate bar_centre net_name centre tip bar_tip
+    set crowded 0
+    foreach other [dict get [dict merge [dict create $tip {}] $made] $tip] {
+      lassign $other other_net other_centre
+      if {$other_net ne $net_name && abs($other_centre - $bar_centre) < $neighbour} { set crowded 1 }
+    }
+    if {$crowded} {
+      incr crowded_joins
+      continue
+    }
+    dict lappend made $tip [list $net_name $bar_centre]
+    set wire [lindex [[$block findNet $net_name] getSWires] end]
+    odb::dbSBox_create $wire $m8 [expr {$tip - $join_width / 2}] \
+      [expr {min($centre - $half_row, $bar_centre - $half_bar)}] [expr {$tip + $join_width / 2}] \
+      [expr {max($centre + $half_row, $bar_centre + $half_bar)}] STRIPE
+    odb::dbSBox_create $wire $m8 [expr {min($tip, $bar_tip)}] [expr {$bar_centre - $half_bar}] \
+      [expr {max($tip, $bar_tip)}] [expr {$bar_centre + $half_bar}] STRIPE
+    incr joins
+  }
+  puts "pdn: $joins joins of rows' M8 straps to macro straps, $skipped bars passed over for a short M8 step,\
+    $crowded_joins joins left out beside one of the other net"
 }
 
 # Vias where M8 crosses M9 without one
