@@ -17,18 +17,24 @@ Releases
 
 Release 1.1 is an ECO on the routed layout of release 1.0. Every cell of 1.0
 stays where it was, and the outline, the pins and their order are unchanged,
-so a die floorplan and abstract made for 1.0 hold for 1.1.
+so a die floorplan and abstract made for 1.0 hold for 1.1. Release 1.2 is a
+faster grade of 1.1 for the die's next revision, with ``clk`` at 1.0 GHz, laid
+out anew in the same slot: its outline and all 511 pins of its abstract are
+those of 1.1, but every cell, the clock tree and the grid below M9 are its own.
 
-================================ ================================== ==================================
-                                 release 1.0                        release 1.1
-================================ ================================== ==================================
-``AGENT_ID``                     0x49410100                         0x49410101
-``iommu_snoop_valid`` to         one gate within the cycle          no path, ``iommu_cmd_ready``
-``iommu_cmd_ready``                                                 comes from registers alone
-spare cells                      none                               81 groups of 12 cells (972)
-views                            ``views/``                         ``views/release-1.1/``
-hand-off folder                  ``build/handoff``                  ``build/handoff_eco1``
-================================ ================================== ==================================
+================================ ======================== ======================== ========================
+                                 release 1.0              release 1.1              release 1.2
+================================ ======================== ======================== ========================
+``clk`` in func and mbist        1.111 ns (900 MHz)       1.111 ns (900 MHz)       1.000 ns (1.0 GHz)
+``AGENT_ID``                     0x49410100               0x49410101               0x49410102
+TIMEOUT reset value (0x4000      18.6 ms                  18.6 ms                  16.8 ms
+ticks of 1,024 ``clk`` cycles)
+``iommu_snoop_valid`` to         one gate within the      no path                  no path
+``iommu_cmd_ready``              cycle
+spare cells                      none                     972 in 81 groups         984 in 82 groups
+views                            ``views/``               ``views/release-1.1/``   ``views/release-1.2/``
+hand-off folder                  ``build/handoff``        ``build/handoff_eco1``   ``build/handoff_grade``
+================================ ======================== ======================== ========================
 
 For the die, 1.1 changes three things. The abstract's pins and outline are
 those of 1.0, which ``make views-check`` compares shape by shape (511 pins
@@ -49,6 +55,42 @@ the hand-off lists each spare with its master, group and place
 (``invalidation_agent_spares.json``). A fix connects a group's inputs, which
 are tied low through the group's own tie cell, and its outputs, which are
 open.
+
+For the die, 1.2 takes the slot of 1.1. Its abstract has the outline and all
+511 pins of 1.1's on the same layers, in the same places and order, the M9
+supply straps among them, and the same monitor site and corridor (``make
+grade-floorplan`` compares the floorplan's abstract, and ``make
+grade-checks`` the hand-off's). What changes for the die is timing. The grade
+runs ``clk`` at 1.000 ns in func and mbist, its hand-off SDCs give every port
+budget and the ``rst_n`` and crossing bounds at that period, and its Liberty
+models are those of its own layout, so the die must take the grade's views
+and SDCs and not 1.1's. Its clock tree is its own too, so the insertion delay
+that the die balances to is the grade's (figures table). Its power is higher
+and its drop lower, because its grid is stronger below the M9 straps. Software
+reads 0x49410102 from AGENT_ID, and must scale TIMEOUT to the grade's clock:
+the reset value of 0x4000 ticks of 1,024 cycles is 16.8 ms at 1.0 GHz.
+
+The grade's ports, against 1.1's, in their Liberty models (ps, counted from
+the block's clock pin, so the insertion delay is in each figure; run
+grade-signoff-3 for 1.2 and eco-1 for 1.1). At 1.0 GHz an IOMMU output has
+600 ps inside the block after the mean clock arrival, and a root-port output
+500 ps.
+
+=========================== ==================== ============== ==============
+port                        arc                  release 1.1    release 1.2
+=========================== ==================== ============== ==============
+``iommu_cmd_valid``         setup, slow          266.2          187.2
+``iommu_cpl_ready``         setup, slow          255.6          209.1
+``rp_desc_ready``           setup, slow          152.9          123.8
+``rp_cpl_valid``            setup, slow          153.5          126.2
+``iommu_cmd_ready``         clock to out, slow   604.2          610.1
+``iommu_cpl_valid``         clock to out, slow   640.0          643.6
+``iommu_snoop_ready``       clock to out, slow   602.7          620.2
+``rp_desc_valid``           clock to out, slow   621.2          493.7
+``rp_cpl_ready``            clock to out, slow   661.4          565.5
+``iommu_cpl_valid``         min out, fast        223.2          263.1
+``reg_ack``                 clock to out, slow   267.4          296.0
+=========================== ==================== ============== ==============
 
 Outline and orientation
 -----------------------
@@ -133,8 +175,9 @@ Clocks
 ============= ========= ========== =================================================
 clock         period    mode       notes
 ============= ========= ========== =================================================
-``clk``       1.111 ns  func       core clock, 900 MHz
-``clk``       1.111 ns  mbist      the BIST runs at speed
+``clk``       1.111 ns  func       core clock, 900 MHz (releases 1.0 and 1.1)
+``clk``       1.000 ns  func       core clock, 1.0 GHz (release 1.2)
+``clk``       1.111 ns  mbist      the BIST runs at speed (1.000 ns in release 1.2)
 ``clk``       10 ns     shift      scan shift and capture, every flop on ``clk``
 ``cfg_clk``   10 ns     func,      register port, asynchronous to ``clk``, held at 0
                         mbist      in shift
@@ -282,31 +325,36 @@ Figures
 Each figure names the run that made it. Run release-1.0 is the whole sign-off
 of release 1.0 (commit 0e53d32, layout route-6) in its release form, with the
 project's own checks after it. Run eco-1 is the sign-off of the ECO of
-release 1.1 on that layout, with the own checks of 1.1.
+release 1.1 on that layout, with the own checks of 1.1. Run grade-signoff-3 is
+the sign-off of the grade's layout, with the own checks of 1.2 on it.
 
-================================================ ============================ ============================
-figure                                           release 1.0 (release-1.0)    release 1.1 (eco-1)
-================================================ ============================ ============================
-setup slack, worst of modes and corners          +90.1 ps                     +92.0 ps
-hold slack, worst of modes and corners           +8.9 ps                      +8.8 ps
-``clk`` mean arrival, slow corner                222.7 ps                     222.8 ps
-``clk`` mean arrival, fast corner                129.2 ps                     129.3 ps
-``clk`` late arrival at port registers, slow     227.7 to 249.0 ps            227.9 to 249.2 ps
-``clk`` late arrival at port registers, fast     126.2 to 147.4 ps            126.3 to 147.4 ps
-``cfg_clk`` mean arrival, slow corner            86.5 ps                      86.5 ps
-``cfg_clk`` mean arrival, fast corner            49.7 ps                      49.7 ps
-``cfg_clk`` late arrival at port registers, slow 94.1 to 96.5 ps              94.1 to 96.5 ps
-``cfg_clk`` late arrival at port registers, fast 52.9 to 55.5 ps              52.9 to 55.5 ps
-``clk`` skew at 497 port registers               21.2 ps slow, 21.2 ps fast   21.3 ps slow, 21.2 ps fast
-``cfg_clk`` skew at 69 port registers            2.5 ps slow, 2.6 ps fast     2.5 ps slow, 2.6 ps fast
-clock pin slew at typical                        26.2 ps (limit 60 ps)        26.2 ps
-static drop, VDD (estimate)                      2.76%                        2.76%
-static drop, VSS (estimate)                      2.59%                        2.59%
-power, sustained workload (estimate)             66.3 mW, 49.1 mW in macros   66.3 mW, 49.1 mW in macros
-DRC rules broken beyond a stock block's          none, in 89 of 442 windows   none, in 89 of 442 windows
-cells in the monitor square                      none (floorplan check)       not checked again; the ECO
-                                                                              keeps 1.0's blockages
-================================================ ============================ ============================
+================================================= ============================ ============================ ==============================
+figure                                            release 1.0 (release-1.0)    release 1.1 (eco-1)          release 1.2 (grade-signoff-3)
+================================================= ============================ ============================ ==============================
+setup slack, worst of modes and corners           +90.1 ps                     +92.0 ps                     +44.6 ps
+hold slack, worst of modes and corners            +8.9 ps                      +8.8 ps                      +10.2 ps
+``clk`` mean arrival, slow corner                 222.7 ps                     222.8 ps                     221.0 ps (1)
+``clk`` mean arrival, fast corner                 129.2 ps                     129.3 ps                     133.2 ps (1)
+``clk`` late arrival at port registers, slow      227.7 to 249.0 ps            227.9 to 249.2 ps            228.2 to 253.5 ps
+``clk`` late arrival at port registers, fast      126.2 to 147.4 ps            126.3 to 147.4 ps            134.4 to 155.5 ps
+``cfg_clk`` mean arrival, slow corner             86.5 ps                      86.5 ps                      not measured
+``cfg_clk`` mean arrival, fast corner             49.7 ps                      49.7 ps                      not measured
+``cfg_clk`` late arrival at port registers, slow  94.1 to 96.5 ps              94.1 to 96.5 ps              96.5 to 99.2 ps
+``cfg_clk`` late arrival at port registers, fast  52.9 to 55.5 ps              52.9 to 55.5 ps              55.0 to 57.9 ps
+``clk`` skew at 497 port registers                21.2 ps slow, 21.2 ps fast   21.3 ps slow, 21.2 ps fast   25.3 ps slow, 21.1 ps fast
+``cfg_clk`` skew at 69 port registers             2.5 ps slow, 2.6 ps fast     2.5 ps slow, 2.6 ps fast     2.7 ps slow, 3.0 ps fast
+clock pin slew at typical                         26.2 ps (limit 60 ps)        26.2 ps                      32.5 ps
+static drop, VDD (estimate)                       2.76%                        2.76%                        1.76%
+static drop, VSS (estimate)                       2.59%                        2.59%                        2.23%
+power, sustained workload (estimate)              66.3 mW, 49.1 mW in macros   66.3 mW, 49.1 mW in macros   73.6 mW, 54.4 mW in macros
+DRC rules broken beyond a stock block's           none, in 89 of 442 windows   none, in 89 of 442 windows   none, in 89 of 442 windows
+cells in the monitor square                       none (floorplan check)       not checked again; the ECO   none (floorplan check)
+                                                                               keeps 1.0's blockages
+================================================= ============================ ============================ ==============================
+
+(1) For the grade, the midpoint of the early and late arrival at the register
+nearest the mean, as its hand-off SDCs give it, and not the mean over all
+registers.
 
 The mean arrival is the average, over the block's registers, of the midpoint
 between early and late arrival, and the port budgets count from it. Late
@@ -321,6 +369,9 @@ Liberty files into ``views/``, where they are committed as generated. For
 release 1.1, ``make eco-handoff`` writes the same views from the ECO's final
 layout into ``build/handoff_eco1``, with the list of spares beside them, and
 ``make eco-views`` copies its LEF and Liberty into ``views/release-1.1/``.
+For release 1.2, ``make grade-handoff`` writes them from the grade's layout
+into ``build/handoff_grade`` with its list of spares, and ``make grade-views``
+copies its LEF and Liberty into ``views/release-1.2/``.
 Each release's sign-off compares its committed views with those just built.
 
 ==================== ================================================ ======================================
@@ -338,7 +389,7 @@ SPEF                 extracted parasitics at both corners             ``invalida
 SDC                  func, mbist and shift, standing alone, one file  ``sdc/func_slow.sdc`` and so on
                      for each mode and corner
 scan chains          every chain flop by flop, machine-readable       ``invalidation_agent_scan.json``
-spares (1.1 only)    each spare's name, master, group and place, and  ``invalidation_agent_spares.json``
+spares (1.1, 1.2)    each spare's name, master, group and place, and  ``invalidation_agent_spares.json``
                      each group's tie cell
 ==================== ================================================ ======================================
 
@@ -355,7 +406,10 @@ mbist and shift modes and the register port's crossings are not in them, and
 the die times those from the netlist and SPEF with the mode's SDC.
 ``make handoff-compare`` times a few ports of each interface in the model and
 in the routed block at both corners, and prints both side by side (run
-views-2), and ``make eco-handoff-compare`` does the same for 1.1 (run eco-1).
+views-2), and ``make eco-handoff-compare`` does the same for 1.1 (run eco-1)
+and ``make grade-handoff-compare`` for 1.2, whose models agree with its block
+within 0.6 ps at both corners over 24 ports and
+arcs (run grade-signoff-3).
 
 The block's own hold slack at the fast corner is +8.9 ps in 1.0 and +8.8 ps in 1.1
 (figures above). A die

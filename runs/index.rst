@@ -4,27 +4,31 @@ Runs
 Every run that decided something, newest last. Timing before the clock tree
 is at the slow corner with ideal clocks and placement-estimated wires.
 
-=========== ========= ===================== ========== ======= ====== ======== ===== =================
-run         commit    stage reached         WNS (ps)   TNS     hold   overflow DRC   area (um2)
-=========== ========= ===================== ========== ======= ====== ======== ===== =================
-place-1     pre-RTL   detailed placement    -71        -229    n/a    0.0985   n/a   20,811 synthesis
-place-2     58263aa   detailed placement    +36.3      0       -3.6   n/a      n/a   22,424 placed
-place-3     212384a   detailed placement    +2.6       0       -8.5   n/a      n/a   21,410 placed
-place-4     103b361   detailed placement    +13.9      0       -8.5   n/a      n/a   21,504 placed
-place-5     f286378   detailed placement    -2.8       -5.4    -9.4   n/a      n/a   21,539 placed
-route-1     7d44b81   GDS                   +71.7      0       +7.3   0        36    21,909 routed
-route-2     7d44b81   GDS                   +48.7      0       +7.3   0        0     21,906 routed
-route-3     7d44b81   GDS                   +31.9      0       +6.9   0        0     21,904 routed
-signoff-1   b56f656   whole sign-off        +31.9      0       +6.9   0        0     21,725 sign-off
-signoff-2   42628ef   SIGNOFF PASS          +31.9      0       +6.9   0        0     21,725 sign-off
-route-4     8826f0c   GDS, --only slack     +56.1      0       -2.2   0        n/a   21,770 routed
-route-5     c9e16ef   GDS, --only slack     +90.1      0       +4.6   0        n/a   21,763 routed
-signoff-3   77aa702   SIGNOFF PASS          +90.1      0       +4.6   0        0     21,584 sign-off
-route-6     0e53d32   GDS, --only record    +90.1      0       +8.9   0        n/a   21,766 routed
-release-1.0 0e53d32   SIGNOFF PASS, release +90.1      0       +8.9   0        0     21,587 sign-off
-eco-1       2f80ecc   SIGNOFF PASS (ECO)    +92.0      0       +8.8   0        0     21,735 sign-off
-release-1.1 da17d58   SIGNOFF PASS, release +92.0      0       +8.8   0        0     21,735 sign-off
-=========== ========= ===================== ========== ======= ====== ======== ===== =================
+=============== ========= ===================== ========== ======= ====== ======== ===== =================
+run             commit    stage reached         WNS (ps)   TNS     hold   overflow DRC   area (um2)
+=============== ========= ===================== ========== ======= ====== ======== ===== =================
+place-1         pre-RTL   detailed placement    -71        -229    n/a    0.0985   n/a   20,811 synthesis
+place-2         58263aa   detailed placement    +36.3      0       -3.6   n/a      n/a   22,424 placed
+place-3         212384a   detailed placement    +2.6       0       -8.5   n/a      n/a   21,410 placed
+place-4         103b361   detailed placement    +13.9      0       -8.5   n/a      n/a   21,504 placed
+place-5         f286378   detailed placement    -2.8       -5.4    -9.4   n/a      n/a   21,539 placed
+route-1         7d44b81   GDS                   +71.7      0       +7.3   0        36    21,909 routed
+route-2         7d44b81   GDS                   +48.7      0       +7.3   0        0     21,906 routed
+route-3         7d44b81   GDS                   +31.9      0       +6.9   0        0     21,904 routed
+signoff-1       b56f656   whole sign-off        +31.9      0       +6.9   0        0     21,725 sign-off
+signoff-2       42628ef   SIGNOFF PASS          +31.9      0       +6.9   0        0     21,725 sign-off
+route-4         8826f0c   GDS, --only slack     +56.1      0       -2.2   0        n/a   21,770 routed
+route-5         c9e16ef   GDS, --only slack     +90.1      0       +4.6   0        n/a   21,763 routed
+signoff-3       77aa702   SIGNOFF PASS          +90.1      0       +4.6   0        0     21,584 sign-off
+route-6         0e53d32   GDS, --only record    +90.1      0       +8.9   0        n/a   21,766 routed
+release-1.0     0e53d32   SIGNOFF PASS, release +90.1      0       +8.9   0        0     21,587 sign-off
+eco-1           2f80ecc   SIGNOFF PASS (ECO)    +92.0      0       +8.8   0        0     21,735 sign-off
+release-1.1     da17d58   SIGNOFF PASS, release +92.0      0       +8.8   0        0     21,735 sign-off
+grade-place-1   fd33d26   detailed placement    +41.8      0       n/a    0        n/a   21,742 placed
+grade-signoff-1 fd33d26   whole sign-off        +44.6      0       +10.2  0        0     n/a
+grade-signoff-2 04603c6   sign-off, stopped     n/a        n/a     n/a    0        25    n/a
+grade-signoff-3 bf8a4f1   SIGNOFF PASS (1.2)    +44.6      0       +10.2  0        0     n/a
+=============== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
 every mode and corner, DRC counts the markers of rules that stock blocks do not
@@ -44,6 +48,9 @@ layout, built from the scripts of commit 2f80ecc and signed off with its own
 configuration, whose figures it recorded with ``--record``. Release 1.1 is
 the whole sign-off of both configurations at commit da17d58, tagged ``v1.1``,
 in their release form; its row gives the figures of 1.1.
+
+The grade-* runs are of release 1.2, the 1.0 GHz grade, and their timing is
+against its 1,000 ps period.
 
 The bench, mutant and model runs are in the records below.
 
@@ -83,3 +90,6 @@ frozen netlist is derived in the plan's section on size.
    release-1.0
    eco-1
    release-1.1
+   grade-place-1
+   grid-2
+   grade-signoff

@@ -15,6 +15,22 @@ invalidation_agent,setup_slack_ns,0.090131
 invalidation_agent,synth_cells,57771
 invalidation_agent,timed_endpoints,112057
 invalidation_agent,wire_length_um,525755
+invalidation_agent_1ghz,bench_bist_cycles,6411
+invalidation_agent_1ghz,bench_cycles_per_completion,4
+invalidation_agent_1ghz,bench_cycles_per_message,4
+invalidation_agent_1ghz,cell_area_um2,10598.3
+invalidation_agent_1ghz,core_area_um2,40395.9
+invalidation_agent_1ghz,die_area_um2,41293.5
+invalidation_agent_1ghz,excepted_endpoints,348
+invalidation_agent_1ghz,exceptions,13
+invalidation_agent_1ghz,hold_slack_ns,0.010212
+invalidation_agent_1ghz,max_delays_ns,11
+invalidation_agent_1ghz,period_ns,1
+invalidation_agent_1ghz,power_mw,73.6074
+invalidation_agent_1ghz,setup_slack_ns,0.044594
+invalidation_agent_1ghz,synth_cells,57643
+invalidation_agent_1ghz,timed_endpoints,112057
+invalidation_agent_1ghz,wire_length_um,557991
 invalidation_agent_eco1,bench_bist_cycles,6411
 invalidation_agent_eco1,bench_cycles_per_completion,4
 invalidation_agent_eco1,bench_cycles_per_message,4
