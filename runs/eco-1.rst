@@ -29,20 +29,20 @@ idle state of every unit.
 
 ``eco/eco_route.tcl`` then worked on the routed 1.0 database in one session:
 
-==================================================== ===========
-step                                                 result
-==================================================== ===========
-fill taken out                                       all fill cells
-cone cells created under new names, leaves joined    475 cells
+===================================================== ===============================
+step                                                  result
+===================================================== ===============================
+fill taken out                                        all fill cells
+cone cells created under new names, leaves joined     475 cells
 D pin and the output's driving net moved to the cones 2 points
-logic with no load left, swept back to registers     55 cells
-spare groups created at the planned points           81 x 12 = 972 cells
-new cells legalized, every 1.0 cell locked           1,447 cells
-slew repair of new cells, 1.0 cells held             2 resized, 2 buffers
-setup repair of new cells, 1.0 cells held            48 resized, 4 buffers in, 2 out
-nets whose pins changed or moved, wires destroyed    1,444
-detailed route                                       0 violations
-==================================================== ===========
+logic with no load left, swept back to registers      55 cells
+spare groups created at the planned points            81 x 12 = 972 cells
+new cells legalized, every 1.0 cell locked            1,447 cells
+slew repair of new cells, 1.0 cells held              2 resized, 2 buffers
+setup repair of new cells, 1.0 cells held             48 resized, 4 buffers in, 2 out
+nets whose pins changed or moved, wires destroyed     1,444
+detailed route                                        0 violations
+===================================================== ===============================
 
 Placed where the cones' pins pull them, the new cells of the read value's
 cone spanned from the west edge to the register file, and the path from

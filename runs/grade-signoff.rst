@@ -6,21 +6,21 @@ grade's layout as built in ``build/grade`` from the working tree at the commit
 named, the last with ``--record``. The own checks of 1.2 (``make
 grade-checks``) were run on the same layouts.
 
-============================ ================= ================= =================
-figure                       grade-signoff-1   grade-signoff-2   grade-signoff-3
-============================ ================= ================= =================
-layout of commit             fd33d26           04603c6           bf8a4f1
-grid below M9                that of 1.1       875 joins, vias   495 joins, vias
-verdict                      FAIL: ir, rebuilt, stopped after    SIGNOFF PASS,
-                             record            drc failed        29 checks
-setup, worst                 +44.6 ps          passed, not read  +44.6 ps
-hold, worst                  +10.2 ps          not read          +10.2 ps
-drop VDD                     3.03% (fail)      1.47%             1.76%
-drop VSS                     2.89%             1.97%             2.23%
-DRC beyond stock             none              25 of M8.S.5      none
-power                        73.6 mW           not read          73.6 mW
-minutes (cores)              57 (8)            stopped at 29     39 (15)
-============================ ================= ================= =================
+============================ =================== =================== ===================
+figure                       grade-signoff-1     grade-signoff-2     grade-signoff-3
+============================ =================== =================== ===================
+layout of commit             fd33d26             04603c6             bf8a4f1
+grid below M9                that of 1.1         875 joins, vias     495 joins, vias
+verdict                      FAIL: ir, rebuilt,  stopped after       SIGNOFF PASS,
+                             record              drc failed          29 checks
+setup, worst                 +44.6 ps            passed, not read    +44.6 ps
+hold, worst                  +10.2 ps            not read            +10.2 ps
+drop VDD                     3.03% (fail)        1.47%               1.76%
+drop VSS                     2.89%               1.97%               2.23%
+DRC beyond stock             none                25 of M8.S.5        none
+power                        73.6 mW             not read            73.6 mW
+minutes (cores)              57 (8)              stopped at 29       39 (15)
+============================ =================== =================== ===================
 
 Grade-signoff-1 failed ``rebuilt`` and ``record`` only because the grade's
 views and figures were not yet committed, and ``ir`` on VDD at
