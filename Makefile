@@ -50,17 +50,21 @@ ci: tools-present
 
 # Sign-off of the three releases
 # From a clean checkout this builds release 1.0 through GDS and its hand-off and then the ECO of release
-# 1.1 on it with its own hand-off, while the 1.0 GHz grade of release 1.2 is laid out on the other cores.
-# It signs off the three configurations side by side on cores of their own, and runs the own checks of
-# each release. A failing step does not stop the ones after it, and the last line names every step that
-# failed. The steps note their failures in a file, because the sign-off command must stand on a line of
-# its own: make -n runs every line that calls make.
+# 1.1 on it with its own hand-off, while the 1.0 GHz grade of release 1.2 is laid out and signed off on
+# the other cores. Then it signs off 1.0 and 1.1 side by side, and runs the own checks of each release.
+# No more than two sign-offs run at once: three side by side ran this machine (47 GB) out of memory.
+# Each sign-off is given as many jobs as it has cores. A failing step does not stop the ones after it,
+# and the last line names every step that failed. The steps note their failures in a file, because the
+# sign-off command must stand on a line of its own: make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff
 ECO_SIGNOFF_OUT := build/signoff_eco1
 GRADE_SIGNOFF_OUT := build/signoff_grade
-SIGNOFF_CPUS ?= 0-4
-ECO_SIGNOFF_CPUS ?= 5-9
-GRADE_SIGNOFF_CPUS ?= 10-14
+SIGNOFF_CPUS ?= 0-7
+SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_CPUS ?= 8-14
+ECO_SIGNOFF_JOBS ?= 7
+GRADE_SIGNOFF_CPUS ?= 8-14
+GRADE_SIGNOFF_JOBS ?= 7
 GRADE_FLOW_CPUS ?= 8-14
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, which the record check compares.
 SIGNOFF_FLAGS ?=
@@ -70,18 +74,23 @@ signoff:
 	-@{ $(MAKE) --no-print-directory flow-final || echo layout >> $(SIGNOFF_FAILED); \
 	    $(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED); \
 	    $(MAKE) --no-print-directory eco-handoff || echo eco-layout >> $(SIGNOFF_FAILED); } & \
-	  { $(MAKE) --no-print-directory grade-handoff FLOW_CPUS=$(GRADE_FLOW_CPUS) > build/make_grade.log 2>&1 \
-	    || echo grade-layout >> $(SIGNOFF_FAILED); } & \
+	  { $(MAKE) --no-print-directory signoff-grade-lane || true; } & \
 	  wait; tail -3 build/make_grade.log
-	-@{ taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	-@{ taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT).log 2>&1 || echo signoff >> $(SIGNOFF_FAILED); } & \
-	  { taskset -c $(ECO_SIGNOFF_CPUS) signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  { taskset -c $(ECO_SIGNOFF_CPUS) signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(ECO_SIGNOFF_OUT).log 2>&1 || echo signoff-eco1 >> $(SIGNOFF_FAILED); } & \
-	  { taskset -c $(GRADE_SIGNOFF_CPUS) signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    > $(GRADE_SIGNOFF_OUT).log 2>&1 || echo signoff-1ghz >> $(SIGNOFF_FAILED); } & \
 	  wait; cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log
 	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	-@$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
 	-@$(MAKE) --no-print-directory grade-checks || echo grade-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"
+
+# The grade's lane of make signoff: its layout, and then its sign-off if the layout was built
+.PHONY: signoff-grade-lane
+signoff-grade-lane:
+	@$(MAKE) --no-print-directory grade-handoff FLOW_CPUS=$(GRADE_FLOW_CPUS) > build/make_grade.log 2>&1 \
+	  || { echo grade-layout >> $(SIGNOFF_FAILED); exit 1; }
+	-@taskset -c $(GRADE_SIGNOFF_CPUS) signoff run $(GRADE_CONFIG) -j $(GRADE_SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(GRADE_SIGNOFF_OUT).log 2>&1 || echo signoff-1ghz >> $(SIGNOFF_FAILED)
