@@ -259,11 +259,11 @@ it. Its findings are G1 to G6.
        delay and bound derives, read by synthesis, the layout, the sign-off
        modes and the hand-off. The grade's design description runs every
        bench test at ``+period_ns=1.000``.
-     - 1.0 and 1.1 rebuilt from a copy of the tree with the final DEFs
-       byte-identical to those of release-1.1, and the grade's sign-off at
-       1.0 ns with its power check passing (grade-signoff-3). The release-form
-       ``make signoff`` of all three, which also compares the records, is
-       still to be run.
+     - run release-1.2: one ``make signoff`` from a clean checkout rebuilt
+       1.0 and 1.1 with final DEFs byte-identical to those of release-1.0 and
+       eco-1 and signed them off at 1.111 ns, and signed off the grade at
+       1.0 ns with its power check passing, all three in release form with
+       their records compared.
    * - G2
      - A grade SDC that only made ``clk`` again would keep port delays of 444
        and 555 ps and bounds of 1111 ps, the sign-off's sdc check would still
