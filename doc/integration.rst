@@ -25,6 +25,7 @@ those of 1.1, but every cell, the clock tree and the grid below M9 are its own.
 ================================ ======================== ======================== ========================
                                  release 1.0              release 1.1              release 1.2
 ================================ ======================== ======================== ========================
+tag                              ``v1.0``                 ``v1.1``                 ``v1.2``
 ``clk`` in func and mbist        1.111 ns (900 MHz)       1.111 ns (900 MHz)       1.000 ns (1.0 GHz)
 ``AGENT_ID``                     0x49410100               0x49410101               0x49410102
 TIMEOUT reset value (0x4000      18.6 ms                  18.6 ms                  16.8 ms
@@ -326,7 +327,11 @@ Each figure names the run that made it. Run release-1.0 is the whole sign-off
 of release 1.0 (commit 0e53d32, layout route-6) in its release form, with the
 project's own checks after it. Run eco-1 is the sign-off of the ECO of
 release 1.1 on that layout, with the own checks of 1.1. Run grade-signoff-3 is
-the sign-off of the grade's layout, with the own checks of 1.2 on it.
+the sign-off of the grade's layout, with the own checks of 1.2 on it. Run
+release-1.2 (commit eae3805, tag ``v1.2``) rebuilt and signed off all three
+releases again in release form from a clean checkout, with final layouts
+byte-identical to those of the runs named here, and its record checks
+compared every recorded figure of the three and passed.
 
 ================================================= ============================ ============================ ==============================
 figure                                            release 1.0 (release-1.0)    release 1.1 (eco-1)          release 1.2 (grade-signoff-3)
