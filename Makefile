@@ -16,6 +16,8 @@ include scripts/mutant_proofs.mk
 include scripts/io_paths.mk
 include eco/eco.mk
 include grade/grade.mk
+include grade/eco1/sources.mk
+include scripts/tags.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := model/sram/*.sv model/cells/asap7_cells.sv
