@@ -26,3 +26,22 @@ synth = "$build/resynth/invalidation_agent.v"
 def = "$build/final/invalidation_agent.def"
 gds = "$build/final/invalidation_agent.gds"
 
+# The grade's routed layout stays as built but for the nets of the edit. They are routed on M2 and M3
+# through V1 and V2 alone, so every other routing and via layer is held.
+[frozen]
+start = "build/grade/final/invalidation_agent.def"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 changes the grade in M1 to M3 and V1 and V2 alone: its nets are routed on M2 and M3, and each via to a cell's pin marks M1 and V1 (the GDS comparison holds M1 unchanged at mask level)"
+
+# The size of the change
+[[goal]]
+figure = "nets_rerouted"
+
+# Hand-off views of 1.3, written by make grade-eco-handoff and copied into views/release-1.3 by make grade-eco-views
+[[rebuilt]]
+committed = "views/release-1.3/invalidation_agent.lef"
+built = "build/handoff_grade_eco1/invalidation_agent.lef"
+
+[[rebuilt]]
+committed = "views/release-1.3/invalidation_agent_*.lib"
+built = "build/handoff_grade_eco1/invalidation_agent_*.lib"
