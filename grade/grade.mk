@@ -76,6 +76,7 @@ grade-picture: grade-final
 	  $(LAYOUT) flow/worst_path_cells.tcl,$(GRADE_BUILD)/final/worst_paths.log)
 	python3 flow/picture_marked.py $(GRADE_BUILD)/final/invalidation_agent.def $(GRADE_BUILD)/final/routed_marked.png \
 	  --mark "spare cells" '#1060e0' 'spare_g*' --paths $(GRADE_PATHS) \
+	  --paths-timer "slacks of setup at the slow corner in func by the router's timer on its own extracted parasitics; the sign-off extracts and times again" \
 	  --macro 'g_dir_ram*' directory --macro 'u_payload_ram*' payload --macro 'u_state_ram*' 'command state' \
 	  --macro 'g_cursor_ram*' cursor --macro 'g_itag_ram*' ITag
 
