@@ -31,6 +31,22 @@ invalidation_agent_1ghz,setup_slack_ns,0.044594
 invalidation_agent_1ghz,synth_cells,57643
 invalidation_agent_1ghz,timed_endpoints,112057
 invalidation_agent_1ghz,wire_length_um,557991
+invalidation_agent_1ghz_eco1,bench_bist_cycles,6411
+invalidation_agent_1ghz_eco1,bench_cycles_per_completion,4
+invalidation_agent_1ghz_eco1,bench_cycles_per_message,4
+invalidation_agent_1ghz_eco1,cell_area_um2,10598.3
+invalidation_agent_1ghz_eco1,core_area_um2,40395.9
+invalidation_agent_1ghz_eco1,die_area_um2,41293.5
+invalidation_agent_1ghz_eco1,excepted_endpoints,348
+invalidation_agent_1ghz_eco1,exceptions,13
+invalidation_agent_1ghz_eco1,hold_slack_ns,0.010212
+invalidation_agent_1ghz_eco1,max_delays_ns,11
+invalidation_agent_1ghz_eco1,period_ns,1
+invalidation_agent_1ghz_eco1,power_mw,73.6074
+invalidation_agent_1ghz_eco1,setup_slack_ns,0.044594
+invalidation_agent_1ghz_eco1,synth_cells,57791
+invalidation_agent_1ghz_eco1,timed_endpoints,112057
+invalidation_agent_1ghz_eco1,wire_length_um,558203
 invalidation_agent_eco1,bench_bist_cycles,6411
 invalidation_agent_eco1,bench_cycles_per_completion,4
 invalidation_agent_eco1,bench_cycles_per_message,4
