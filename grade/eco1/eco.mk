@@ -87,7 +87,8 @@ GRADE_ECO_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_ECO_BUILD) HAND
 grade-eco-final: $(GRADE_ECO_FINAL_ODB) $(GRADE_ECO_BUILD)/scan_chains_cts.json
 	$(GRADE_ECO_FLOW) flow-final
 
-grade-eco-handoff: grade-eco-final $(GRADE_ECO_PATCHED)
+# The patched copy's synthesis is the sign-off's reference for equivalence, so the hand-off builds it too.
+grade-eco-handoff: grade-eco-final $(GRADE_ECO_PATCHED) $(GRADE_ECO_NETLIST)
 	$(GRADE_ECO_FLOW) handoff
 	python3 scripts/spare_check.py $(GRADE_ECO_FINAL_DEF) --settings $(GRADE_SETTINGS) --mark-used \
 	  --list $(GRADE_ECO_HANDOFF)/invalidation_agent_spares.json
