@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, against the requirements and
-the plan alone, and its section on release 1.2 once more before that release. Bench runs are named by their plusargs (``test=filter``), and
+the plan alone, its section on release 1.2 once more before that release, and its section on
+release 1.3 once more before work on it. Bench runs are named by their plusargs (``test=filter``), and
 the directed tests inside them carry the finding's id in a comment.
 
 First review
@@ -313,3 +314,87 @@ it. Its findings are G1 to G6.
        changes only the expected values.
      - the grade's bench and four-state check, and the sign-off's equivalence
        of the grade's layout with its patched synthesis
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, the grade's revision in metal and vias alone, was
+reviewed once before work on it. Its findings are T1 to T6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With M1 among the held layers, the first V1 via onto a used spare's
+       open output would read as a new M1 shape, since the sign-off's frozen
+       check counts a via on its cut and on both metals, and the check would
+       fail on every net of the edit though the M1 mask need not change. The
+       metal above the highest via level used reads as changed for the same
+       reason.
+     - serious
+     - The held list leaves out M1 and both metals of every via level used.
+       M1 is held at mask level instead, by a comparison of the grade's and
+       1.3's GDS layer by layer, which also writes the list of changed masks.
+     - the frozen check of 1.3's sign-off with V3 to M9 held, and
+       ``make grade-eco-checks``, whose GDS comparison shows base layers, fill
+       and M1 unchanged; ``make grade-eco-selftests``, in which the comparison
+       fails on a copy with one M1 shape added and on one with a cell moved
+   * - T2
+     - The four-state check took the grade's bench patch, which expects
+       AGENT_ID 0x49410102, so it would fail on 1.3. It also wrote TIMEOUT
+       before its first read, so it could not show the new reset value.
+     - serious
+     - 1.3 has its own four-state patch, which expects 0x49410103 and reads
+       TIMEOUT before any write, expecting 0x0000471C.
+     - ``make grade-eco-fourstate`` passing on 1.3's sources, and its
+       self-test, in which the same bench fails on the grade's sources on both
+       reads
+   * - T3
+     - The draft limits kept ports, pins, pin order, outline and base layers
+       but not the clock trees, so a repair that hung a clock net on a spare
+       buffer would have passed.
+     - moderate
+     - ``clock_tree`` is in the locked keep. The held layers stay in the
+       project's configuration, since the route's trial names them, and the
+       list of changed masks must agree with them.
+     - the frozen check of 1.3's sign-off with its clock tree and layer items,
+       and the changed-mask list beside the held list in the run record
+   * - T4
+     - The reference model was locked and the release's copy took only
+       ``rtl/`` and ``tb/``, so a model patch would either be lost or break
+       the lock. No bench run reaches a timeout at the reset value. The
+       grade's bench patch was not locked.
+     - moderate
+     - The copy takes ``model/`` too, and 1.3's model patch is applied there.
+       The bench patch changes only AGENT_ID and every expected TIMEOUT after
+       reset, the check after a write cut by the register port reset included.
+       The model's reset value is listed as not exercised. The grade's bench
+       patch is locked.
+     - the sign-off's lock check, and 1.3's bench with 15 of 15 runs. The
+       lock check is the sign-off command's, which the project does not test,
+       so its failure on an edited copy of the grade's bench patch was not
+       tried.
+   * - T5
+     - Beside 1.0 and 1.1, 1.3's sign-off would make three at once in
+       ``make signoff``, which ran this machine out of memory in the first try
+       at release 1.2.
+     - moderate
+     - 1.3's edit and sign-off follow the grade's sign-off in its lane, and
+       1.0 and 1.1 are signed off one after the other in theirs, so no more
+       than two sign-offs run at once.
+     - run release-1.3
+   * - T6
+     - Run unchanged in 1.3's folder, the floorplan and scan check would
+       build a placement there and judge it instead of the released layout.
+     - moderate
+     - Every own check reads 1.3's final database. The floorplan and scan
+       check reads the grade's placed DEF, whose base layers the frozen check
+       shows unchanged, and the log says so.
+     - the log of ``make grade-eco-checks``, which names the databases that
+       it reads

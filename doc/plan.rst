@@ -431,6 +431,106 @@ M8 straps that a macro cuts now jog onto the macro's own M8 strap on the
 nearest bar of their net, so a macro without a bump column above it is fed
 from its sides, and M9 straps that cover a macro only in part get their M8 vias.
 
+Release 1.3, a revision in metal
+--------------------------------
+
+On the grade, TIMEOUT counts ticks of 1,024 cycles of a faster clock, so its
+reset value of 0x4000 gives 16.8 ms where 1.1 gives 18.6 ms. Release 1.3
+restores the reset time at 1.0 GHz and marks the revision, with the base
+layers of 1.2 as built. Its RTL is the grade's with two constants changed:
+TIMEOUT_RESET is 0x471C (18,204 ticks, 18.64 ms at 1.000 ns, as 16,384 ticks
+at 1.111 ns) and AGENT_ID is 0x49410103. Cycle counts, registers and
+assertions are those of 1.2.
+
+Seven register bits move. TIMEOUT's bits 2, 3, 4, 8, 9 and 10 now reset to
+one. The register resets synchronously on the core reset, which is high
+while the register loads its reset value, and for these bits the old D input
+is then zero, so ORing the reset into the old D is exact. Bit 0 of the read
+data register ``access_rdata`` takes a one when AGENT_ID is read. Synthesis
+already built a net that is one exactly when AGENT_ID is read (``_037858_``,
+the AND of the read strobe and the address decode, which bits 24, 27 and 30
+use), so bit 0 takes the OR of that net into its old D. The reset comes from
+``net1705``, a true-polarity copy of the core reset that already runs past
+the TIMEOUT register.
+
+No tool computes a functional patch, so the edit is a list of connections in
+``grade/eco1/edits.txt``, one a line with its reason. ``make grade-eco-edit``
+applies it to the grade's routed database in four steps:
+
+#. ``grade/eco1/def_edit.py patch`` moves the listed pins between nets in the
+   grade's final DEF and cuts the old wiring that led only to a pin that left
+   its net, on the layers that 1.3 may change. It then writes a scratch DEF in
+   which every other net, and the old wiring of each net that gains a pin,
+   stands as special wiring.
+#. ``grade/eco1/eco_route.tcl`` routes the edit's nets alone in that scratch
+   session on M2 and M3. The router holds special wiring as it is, so no
+   other wire moves.
+#. ``def_edit.py splice`` adds the new wiring to the cut DEF, checks that
+   every touched net is connected, and writes the edit as commands on the
+   database.
+#. ``grade/eco1/eco_final.tcl`` applies those commands to the grade's final
+   database, checks the whole layout against the router's rules and writes
+   the final database, DEF, netlist and parasitics. Its DEF must hold the
+   spliced DEF's nets exactly.
+
+The map from register bits to spare cells, all in the groups nearest the
+registers (distance from the register's origin to the spare's):
+
+=================== ====================================== ========================= ===== ========
+register bit        new D                                  spare cells               group distance
+=================== ====================================== ========================= ===== ========
+timeout_ticks[3]    old D OR reset                         OR2                       60    5.5 um
+timeout_ticks[9]    old D XOR reset (old D is 0 in reset)  XOR2                      60    5.3 um
+timeout_ticks[10]   NOT (old D NOR reset)                  NOR2, INVx1               60    4.9 um
+timeout_ticks[4]    old D AND 1 OR reset AND 1             AO22, INVx2 (the one)     60    6.8 um
+timeout_ticks[2]    (old D OR reset) AND 1                 OA21, INVx2 (shared)      60    9.4 um
+timeout_ticks[8]    old D OR reset                         OR2                       72    14.0 um
+access_rdata[0]     old D OR read of AGENT_ID              OR2                       49    4.6 um
+=================== ====================================== ========================= ===== ========
+
+Group 60 gives five ORs: its OR2, its XOR2, its NOR2 with INVx1, and its AO22
+and OA21 with their spare inputs held high by INVx2, whose own input stays on
+the tie net. Bit 8 takes the OR2 of group 72, the next group out. Every input
+of a used spare that the function does not need stays on its group's tie net.
+Nine spare cells are used, and no cell is added, removed, resized or moved.
+
+Before the OR for bit 0 was placed, the slack of ``access_rdata[0]`` was
+measured on the grade: +106.1 ps at the slow corner in func, by the router's
+timer on its own extracted parasitics, against +32.6 ps for the block's
+worst path. That leaves room for the OR2 at the register's D, next to the
+register in group 49. After the edit the same timer gives +53.3 ps there.
+
+The read logic stands west of the column of the payload and command state
+macros (x 82.6 to 99.3 um), where the grade's routing demand is highest, and
+``access_rdata[0]`` stands just east of it, so the read of AGENT_ID has to
+cross the column once. Its route crosses north of the command state macro
+on M2 and comes down the column's east edge on M3, 86 um in all. Every other
+net of the edit stays within 15 um of the TIMEOUT register, west of the
+column.
+
+The edit touches 21 nets: nine are new, nine gain a pin and three tie nets
+lose theirs. Their new wiring is 220 um (M2 56 um, M3 164 um) with 35 V1 and
+129 V2 vias, and 71 pieces of old wiring were cut. The layers that the route
+takes are M2 and M3 with their vias V1 and V2, and every via onto a cell's
+pin also marks M1. The sign-off's frozen check counts a via on its cut and
+both metals, so 1.3's configuration holds every other routing and via layer,
+V3 to M9. The comparison of the two GDS files holds M1 at mask level
+(section Masks).
+
+Masks
+~~~~~
+
+``scripts/mask_compare.py`` compares the grade's GDS and 1.3's layer by layer
+at mask level: the merged shapes of each layer are compared, so a shape split
+in two or a via enclosure that lies inside a pin counts as no change. It names
+every layer by the kit's layer map and fails when a base layer, fill, M1 or a
+held layer differs. It writes the list of changed masks for the hand-off,
+which for 1.3 is M2, V1, V2 and M3 (GDS 20/0, 21/0, 25/0 and 30/0). M1 is
+unchanged, since every new V1 via lands inside a cell's M1 pin. The check
+fails on a copy with one M1 shape added and on one with a cell moved by a
+site (``make grade-eco-selftests``).
+
+
 Pipelines
 ---------
 
