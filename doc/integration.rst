@@ -21,21 +21,26 @@ so a die floorplan and abstract made for 1.0 hold for 1.1. Release 1.2 is a
 faster grade of 1.1 for the die's next revision, with ``clk`` at 1.0 GHz, laid
 out anew in the same slot: its outline and all 511 pins of its abstract are
 those of 1.1, but every cell, the clock tree and the grid below M9 are its own.
+Release 1.3 is a revision of 1.2 in metal and vias alone: every cell, fill
+cell and clock tree of 1.2 stays as built, and only M1 to M3 and V1 and V2 of
+its layout change (section Masks of release 1.3).
 
-================================ ======================== ======================== ========================
-                                 release 1.0              release 1.1              release 1.2
-================================ ======================== ======================== ========================
-tag                              ``v1.0``                 ``v1.1``                 ``v1.2``
-``clk`` in func and mbist        1.111 ns (900 MHz)       1.111 ns (900 MHz)       1.000 ns (1.0 GHz)
-``AGENT_ID``                     0x49410100               0x49410101               0x49410102
-TIMEOUT reset value (0x4000      18.6 ms                  18.6 ms                  16.8 ms
-ticks of 1,024 ``clk`` cycles)
-``iommu_snoop_valid`` to         one gate within the      no path                  no path
-``iommu_cmd_ready``              cycle
-spare cells                      none                     972 in 81 groups         984 in 82 groups
-views                            ``views/``               ``views/release-1.1/``   ``views/release-1.2/``
-hand-off folder                  ``build/handoff``        ``build/handoff_eco1``   ``build/handoff_grade``
-================================ ======================== ======================== ========================
+============================= =================== ====================== ======================= ============================
+                              release 1.0         release 1.1            release 1.2             release 1.3
+============================= =================== ====================== ======================= ============================
+tag                           ``v1.0``            ``v1.1``               ``v1.2``                ``v1.3``
+``clk`` in func and mbist     1.111 ns (900 MHz)  1.111 ns (900 MHz)     1.000 ns (1.0 GHz)      1.000 ns (1.0 GHz)
+``AGENT_ID``                  0x49410100          0x49410101             0x49410102              0x49410103
+TIMEOUT reset value, ticks of 0x4000 (16,384)     0x4000 (16,384)        0x4000 (16,384)         0x471C (18,204)
+1,024 ``clk`` cycles
+TIMEOUT reset time            18.6 ms             18.6 ms                16.8 ms                 18.6 ms
+``iommu_snoop_valid`` to      one gate within the no path                no path                 no path
+``iommu_cmd_ready``           cycle
+spare cells                   none                972 in 81 groups       984 in 82 groups        975 free, 9 in use
+masks changed                                     metal and base         all, a new layout       M2, M3, V1, V2
+views                         ``views/``          ``views/release-1.1/`` ``views/release-1.2/``  ``views/release-1.3/``
+hand-off folder               ``build/handoff``   ``build/handoff_eco1`` ``build/handoff_grade`` ``build/handoff_grade_eco1``
+============================= =================== ====================== ======================= ============================
 
 For the die, 1.1 changes three things. The abstract's pins and outline are
 those of 1.0, which ``make views-check`` compares shape by shape (511 pins
@@ -73,25 +78,53 @@ the reset value of 0x4000 ticks of 1,024 cycles is 16.8 ms at 1.0 GHz.
 
 The grade's ports, against 1.1's, in their Liberty models (ps, counted from
 the block's clock pin, so the insertion delay is in each figure; run
-grade-signoff-3 for 1.2 and eco-1 for 1.1). At 1.0 GHz an IOMMU output has
-600 ps inside the block after the mean clock arrival, and a root-port output
+grade-signoff-3 for 1.2, eco-1 for 1.1 and release-1.3 for 1.3). At
+1.0 GHz an IOMMU output has 600 ps inside the block after the mean clock arrival, and a root-port output
 500 ps.
 
-=========================== ==================== ============== ==============
-port                        arc                  release 1.1    release 1.2
-=========================== ==================== ============== ==============
-``iommu_cmd_valid``         setup, slow          266.2          187.2
-``iommu_cpl_ready``         setup, slow          255.6          209.1
-``rp_desc_ready``           setup, slow          152.9          123.8
-``rp_cpl_valid``            setup, slow          153.5          126.2
-``iommu_cmd_ready``         clock to out, slow   604.2          610.1
-``iommu_cpl_valid``         clock to out, slow   640.0          643.6
-``iommu_snoop_ready``       clock to out, slow   602.7          620.2
-``rp_desc_valid``           clock to out, slow   621.2          493.7
-``rp_cpl_ready``            clock to out, slow   661.4          565.5
-``iommu_cpl_valid``         min out, fast        223.2          263.1
-``reg_ack``                 clock to out, slow   267.4          296.0
-=========================== ==================== ============== ==============
+=========================== ==================== ============== ============== ==============
+port                        arc                  release 1.1    release 1.2    release 1.3
+=========================== ==================== ============== ============== ==============
+``iommu_cmd_valid``         setup, slow          266.2          187.2          187.3
+``iommu_cpl_ready``         setup, slow          255.6          209.1          209.1
+``rp_desc_ready``           setup, slow          152.9          123.8          123.8
+``rp_cpl_valid``            setup, slow          153.5          126.2          126.3
+``iommu_cmd_ready``         clock to out, slow   604.2          610.1          610.1
+``iommu_cpl_valid``         clock to out, slow   640.0          643.6          643.6
+``iommu_snoop_ready``       clock to out, slow   602.7          620.2          620.2
+``rp_desc_valid``           clock to out, slow   621.2          493.7          493.7
+``rp_cpl_ready``            clock to out, slow   661.4          565.5          565.5
+``iommu_cpl_valid``         min out, fast        223.2          263.1          263.1
+``reg_ack``                 clock to out, slow   267.4          296.0          296.0
+=========================== ==================== ============== ============== ==============
+
+Release 1.3 takes the slot of 1.2 and its abstract unchanged: the hand-off LEF
+of 1.3 is byte for byte that of 1.2 (``make grade-eco-checks`` compares its
+pins and outline). Its Liberty models differ from 1.2's by at most 0.1 ps on
+any port arc of the model comparison, at either corner (run release-1.3), so
+the die's timing to 1.2 holds for 1.3. Its scan chains and its clock trees
+are those of 1.2, and its hand-off SDCs equal 1.2's but for a clock arrival
+in the fast shift-mode file, which moves by 0.02 ps. Software reads 0x49410103 from AGENT_ID, and TIMEOUT
+resets to 0x471C, 18,204 ticks, which is 18.6 ms at 1.0 GHz as 0x4000 was at
+900 MHz. Nine of the grade's spares are in use (listed with their functions in
+the hand-off's ``invalidation_agent_spares.json``), and 975 are left for a
+later change.
+
+The masks of 1.3 that differ from 1.2's, from the comparison of the two GDS
+files layer by layer (``invalidation_agent_masks.txt`` in the hand-off):
+
+===== ======= ==================================================
+layer GDS     change
+===== ======= ==================================================
+M2    20/0    1.11 um2 of XOR: new wires, and old ones cut
+V1    21/0    0.013 um2: vias onto the pins of the edit
+V2    25/0    0.047 um2
+M3    30/0    3.04 um2
+===== ======= ==================================================
+
+Every other layer is the same in both files, M1 among them (the new V1 vias
+sit inside the cells' M1 pins), as are the base layers and the 534,312 fill
+cells. There is no metal fill.
 
 Outline and orientation
 -----------------------
