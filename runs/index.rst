@@ -30,6 +30,7 @@ grade-signoff-2 04603c6   sign-off, stopped     n/a        n/a     n/a    0     
 grade-signoff-3 bf8a4f1   SIGNOFF PASS (1.2)    +44.6      0       +10.2  0        0     n/a
 release-1.2     eae3805   SIGNOFF PASS, release +44.6      0       +10.2  0        0     21,738 sign-off
 grade-eco-1     94a1ebe   SIGNOFF PASS (1.3)    +44.6      0       +10.2  0        0     21,738 sign-off
+release-1.3     afad0fa   SIGNOFF PASS, release +44.6      0       +10.2  0        0     21,738 sign-off
 =============== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -51,7 +52,7 @@ configuration, whose figures it recorded with ``--record``. Release 1.1 is
 the whole sign-off of both configurations at commit da17d58, tagged ``v1.1``,
 in their release form; its row gives the figures of 1.1.
 
-The grade-* runs are of release 1.2, the 1.0 GHz grade, and their timing is
+The grade-place, grid-2 and grade-signoff runs are of release 1.2, the 1.0 GHz grade, and their timing is
 against its 1,000 ps period. Release 1.2 is the whole sign-off of the three
 configurations at commit eae3805, tagged ``v1.2``, in their release form; its
 row gives the figures of 1.2.
@@ -59,7 +60,9 @@ row gives the figures of 1.2.
 Grade-eco-1 is release 1.3, the grade's revision in metal and vias, built on
 the grade's final layout with the scripts of commit 94a1ebe before that
 commit was made, and signed off twice on the same DEF, the second time with
-``--record``.
+``--record``. Release 1.3 is the whole sign-off of the four configurations at
+commit afad0fa, tagged ``v1.3``, in their release form; its row gives the
+figures of 1.3.
 
 The bench, mutant and model runs are in the records below.
 
@@ -104,3 +107,4 @@ frozen netlist is derived in the plan's section on size.
    grade-signoff
    release-1.2
    grade-eco-1
+   release-1.3
