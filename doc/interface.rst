@@ -6,7 +6,9 @@ Invalidate Requests to the root port's TLP arbiter, takes the Invalidation
 Completions back and answers each command with one completion to the IOMMU.
 Software sets it up through a register port. Releases 1.0 and 1.1 behave the
 same at every port and register, except that AGENT_ID tells them apart, and
-they differ in one timing arc (section Commands).
+they differ in one timing arc (section Commands). Releases 1.2 and 1.3 run
+``clk`` at 1.0 GHz, and 1.3 also resets TIMEOUT to a larger value (section
+Registers).
 
 Ports
 -----
@@ -256,7 +258,8 @@ addr   name           type  reset       bits
 0x000  AGENT_ID       RO    0x49410101  identification, by release (below)
 0x001  STATUS         RO    0           0 idle, 1 directory sweep running, 2 BIST busy,
                                         3 BIST done, 4 BIST start refused
-0x002  TIMEOUT        RW    0x004000    23:0 timeout in ticks, 31:24 read 0
+0x002  TIMEOUT        RW    0x004000    23:0 timeout in ticks, 31:24 read 0 (reset 0x00471C in
+                                        release 1.3)
 0x003  BIST_CONTROL   WO    0           0 start (write 1)
 0x004  BIST_FAIL      RO    0           13:0 fail bit per macro, in the order below
 0x005  DIR_CLEAR      WO    0           5:0 function whose presence bits are cleared
@@ -266,7 +269,10 @@ addr   name           type  reset       bits
 +f                                      17 enable in progress (read only)
 ====== ============== ===== =========== =====================================================
 
-AGENT_ID reads 0x49410101 in release 1.1 and 0x49410100 in release 1.0.
+AGENT_ID reads 0x49410100 in release 1.0, 0x49410101 in 1.1, 0x49410102 in
+1.2 and 0x49410103 in 1.3. TIMEOUT's reset value of 0x4000 ticks is 18.6 ms
+with ``clk`` at 900 MHz and 16.8 ms at 1.0 GHz, so release 1.3 resets it to
+0x471C, which is 18.6 ms at 1.0 GHz.
 
 STATUS.idle is 1 when no tag is live, no command or completion is inside the
 agent or waiting at a port, no function enable is in progress and the directory
