@@ -19,6 +19,7 @@ include grade/grade.mk
 include grade/eco1/sources.mk
 include grade/eco1/eco.mk
 include grade/eco1/masks.mk
+include grade/lp/lp.mk
 include scripts/tags.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

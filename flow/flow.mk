@@ -81,11 +81,13 @@ $(FLOW_BUILD)/synth/units.log: $(STAMPS)/units.sha256
 	mv $@.new $@
 
 # Layout stages, each from the database of the one before
+# A release may run a stage from a script of its own, named in STAGE_SCRIPT_<stage>.
 # $(call layout_stage,NAME,SCRIPT,DATABASE BEFORE,OTHER INPUTS)
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
 define layout_stage
-$(eval $(call stamp,$(1),$(3) flow/$(1).tcl $(FLOW_SETTINGS) $(LAYOUT_FILES) $(4),$(LAYOUT_VERSION)))
+$(eval $(call stamp,$(1),$(3) $(call stage_script,$(1)) $(FLOW_SETTINGS) $(LAYOUT_FILES) $(4),$(LAYOUT_VERSION)))
 $(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1).sha256
-	$$(call run_logged,$(LAYOUT) flow/$(1).tcl,$(FLOW_BUILD)/$(1).log)
+	$$(call run_logged,$(LAYOUT) $(call stage_script,$(1)),$(FLOW_BUILD)/$(1).log)
 endef
 
 $(eval $(call layout_stage,floorplan,floorplan,$(FLOW_NETLIST),$(FLOW_SDC)))
