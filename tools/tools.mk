@@ -30,3 +30,7 @@ TOOLS_NEEDED := gatesyn laypnr eqcheck poppy openroad klayout verilator signoff 
 .PHONY: tools-present
 tools-present:
 	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Equivalence of 1.4's synthesis with that of 1.3's sources and 1.4's AGENT_ID, clock gates read as enables
+EQUIV_LP = $(PINNED) bash tools/equiv_lp.sh
+EQUIV_LP_SELFTEST = $(PINNED) bash tools/equiv_lp_selftest.sh
