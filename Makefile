@@ -5,7 +5,7 @@ CONFIG := signoff/invalidation_agent.toml
 
 .PHONY: all bench lint model ci ci-bench signoff clean
 
-all: flow-final handoff eco-handoff grade-handoff grade-eco-handoff
+all: flow-final handoff eco-handoff grade-handoff grade-eco-handoff lp-handoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -51,15 +51,16 @@ ci: tools-present
 	$(MAKE) --no-print-directory eco-design || failed="$$failed eco-design"; \
 	$(MAKE) --no-print-directory grade-ci || failed="$$failed grade-ci"; \
 	$(MAKE) --no-print-directory grade-eco-ci || failed="$$failed grade-eco-ci"; \
+	$(MAKE) --no-print-directory lp-ci || failed="$$failed lp-ci"; \
 	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
 	echo "make ci: every step passed"
 
-# Sign-off of the four releases
+# Sign-off of the five releases
 # From a clean checkout this builds release 1.0 through GDS and its hand-off and then the ECO of release
-# 1.1 on it with its own hand-off, while the 1.0 GHz grade of release 1.2 is laid out and signed off on
-# the other cores, followed in that lane by the edit of release 1.3 on the grade's layout and its sign-off.
-# Meanwhile 1.0 and 1.1 are signed off side by side with the grade's lane, one after the other. Then the
-# own checks of each release run.
+# 1.1 on it with its own hand-off, while the low-power grade of release 1.4 is laid out beside it on the
+# same cores, and the 1.0 GHz grade of release 1.2 is laid out and signed off on the other cores, followed
+# in that lane by the edit of release 1.3 on the grade's layout and its sign-off. In the first lane 1.0,
+# 1.1 and 1.4 are then signed off one after the other. Then the own checks of each release run.
 # No more than two sign-offs run at once: three side by side ran this machine (47 GB) out of memory.
 # Each sign-off is given as many jobs as it has cores. A failing step does not stop the ones after it,
 # and the last line names every step that failed. The steps note their failures in a file, because the
@@ -68,6 +69,7 @@ SIGNOFF_OUT := build/signoff
 ECO_SIGNOFF_OUT := build/signoff_eco1
 GRADE_SIGNOFF_OUT := build/signoff_grade
 GRADE_ECO_SIGNOFF_OUT := build/signoff_grade_eco1
+LP_SIGNOFF_OUT := build/signoff_lp
 SIGNOFF_CPUS ?= 0-7
 SIGNOFF_JOBS ?= 8
 GRADE_SIGNOFF_CPUS ?= 8-14
@@ -80,24 +82,32 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	-@{ $(MAKE) --no-print-directory signoff-release-lane || true; } & \
 	  { $(MAKE) --no-print-directory signoff-grade-lane || true; } & \
-	  wait; cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(GRADE_ECO_SIGNOFF_OUT).log
+	  wait; cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(GRADE_ECO_SIGNOFF_OUT).log $(LP_SIGNOFF_OUT).log
 	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	-@$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
 	-@$(MAKE) --no-print-directory grade-checks || echo grade-checks >> $(SIGNOFF_FAILED)
 	-@$(MAKE) --no-print-directory grade-eco-checks || echo grade-eco-checks >> $(SIGNOFF_FAILED)
+	-@$(MAKE) --no-print-directory lp-checks || echo lp-checks >> $(SIGNOFF_FAILED)
+	-@$(MAKE) --no-print-directory lp-gating || echo lp-gating >> $(SIGNOFF_FAILED)
+	-@$(MAKE) --no-print-directory lp-equiv || echo lp-equiv >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"
 
-# The lane of 1.0 and 1.1: their layouts and hand-offs, then their sign-offs one after the other
+# The lane of 1.0, 1.1 and 1.4: the layouts and hand-offs of 1.0 and 1.1 beside that of 1.4, then their
+# sign-offs one after the other
 .PHONY: signoff-release-lane signoff-grade-lane
 signoff-release-lane:
 	@{ $(MAKE) --no-print-directory flow-final || echo layout >> $(SIGNOFF_FAILED); \
 	  $(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED); \
-	  $(MAKE) --no-print-directory eco-handoff || echo eco-layout >> $(SIGNOFF_FAILED); } > build/make_release.log 2>&1
+	  $(MAKE) --no-print-directory eco-handoff || echo eco-layout >> $(SIGNOFF_FAILED); } > build/make_release.log 2>&1 & \
+	  { $(MAKE) --no-print-directory lp-handoff || echo lp-layout >> $(SIGNOFF_FAILED); } > build/make_lp.log 2>&1 & \
+	  wait
 	-@taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT).log 2>&1 || echo signoff >> $(SIGNOFF_FAILED)
 	-@taskset -c $(SIGNOFF_CPUS) signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  > $(ECO_SIGNOFF_OUT).log 2>&1 || echo signoff-eco1 >> $(SIGNOFF_FAILED)
+	-@taskset -c $(SIGNOFF_CPUS) signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(LP_SIGNOFF_OUT).log 2>&1 || echo signoff-lp >> $(SIGNOFF_FAILED)
 
 # The grade's lane: its layout and sign-off, then 1.3's edit on it and 1.3's sign-off
 signoff-grade-lane:

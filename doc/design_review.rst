@@ -398,3 +398,90 @@ reviewed once before work on it. Its findings are T1 to T6.
        shows unchanged, and the log says so.
      - the log of ``make grade-eco-checks``, which names the databases that
        it reads
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, the low-power grade, was reviewed once before work
+on it. Its findings are P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Power is an average over the workload run, so a 1.4 bench patch that
+       lengthens the workload with idle cycles would lower it once the macros
+       are gated, and a configuration that took power at the slow corner would
+       read less clock energy in the flip-flops. The draft limits bounded the
+       run's length from below only and left corner, mode and window open.
+     - serious
+     - The locked limits fix the workload run, mode func, corner TT and the
+       window from 0 ns, and hold ``workload_ns`` between 18,400 and
+       18,500 ns. 1.4's bench patch is written with the release and so can't
+       be locked before it. An own check in CI applies the bench patches in
+       order and fails unless 1.4's bench differs from 1.3's in the expected
+       AGENT_ID values alone.
+     - ``signoff validate`` refusing a configuration that sets another
+       workload or another frozen keep (both tried); ``make
+       lp-bench-patch-check`` and its self-test, which fails on a patch that
+       also changes the workload; ``workload_ns`` in 1.4's sign-off
+   * - P2
+     - An equivalence job from 1.3 to 1.4 fails by construction. AGENT_ID
+       differs in the read data, and each macro is a black box whose clock
+       pin is ``clk`` in 1.3 and a gate's output in 1.4, with no register to
+       fold the enable into. Leaving those points out would leave the gating
+       unproved, since the sign-off's equivalence compares 1.4 with itself.
+     - serious
+     - 1.4's RTL patch has two parts, AGENT_ID first and the clock gates
+       second, and the reference is 1.3 with the first part alone. The macro
+       gates are shown by a structural check: each gate's enable is the net
+       on its macro's ``ce_in`` and its test enable is ``scan_en``.
+     - ``make lp-equiv`` passing, and ``make lp-equiv-selftest``, in which
+       the job fails on a register gate missing one enable term, on a macro
+       gate fed from the collar's input enable and with AGENT_ID left at
+       0x49410103
+   * - P3
+     - With one load condition per gate and eight bits or more, the
+       flip-flop goal of 5.5 mW would be missed by a hair. About 2,100 quiet
+       flip-flops are written as set and clear terms with no load condition
+       (the retirement's live, queued, split-done and timed-out bits), and
+       about 500 sit in groups under eight bits.
+     - serious
+     - A gate may serve eight or more bits with an enable that ORs their set
+       and clear terms and the reset, and small flags of one unit may share a
+       gate. The gating report projects flip-flop power by group on the placed
+       netlist before routing.
+     - the gating report on the placed netlist, then ``sequential_power_mw``
+       in 1.4's sign-off and the gating report on its final netlist
+   * - P4
+     - The grade's tree stage takes each macro off its clock net and hangs it
+       on the nearest leaf feed. With a gate in front, that step finds no
+       register behind the gate. If the tree builder clocked the macro gates
+       as it clocks the register gates (about 142 ps against the registers'
+       223 ps at SS), the macros' clocks would move, and the gates' enables
+       would be timed about 80 ps early. The ITag ``ce_in`` path, at +65 ps in
+       the grade, would then miss by about 15 ps.
+     - serious
+     - 1.4's tree stage takes each macro gate's clock pin off the tree and
+       hangs the gate where the grade hung the macro, one stage above the
+       nearest leaf feed, placed at the macro's clock pin and sized to drive
+       it alone. An enable still short is taken from an earlier copy of its
+       terms, never by a stage added to a memory path.
+     - setup at the 14 macro gates' enables at SS and hold at the ITag write
+       data at FF in 1.4's sign-off, and the tree stage's log
+   * - P5
+     - The start of the frozen check was left to the project's configuration,
+       which could have named 1.4's own floorplan, and the frozen pins do not
+       cover supply terminals, so the M9 straps under the die's bumps were
+       held by nothing locked.
+     - moderate
+     - The locked limits set the start to the grade's final DEF. The straps
+       are held by the views check against 1.2's abstract.
+     - ``frozen`` in 1.4's sign-off, and the views check, seen to fail on a
+       copy with one M9 strap moved

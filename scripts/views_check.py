@@ -4,6 +4,7 @@
   views_check.py lef-pins OLD.lef NEW.lef          same outline, pins, pin order, directions and pin shapes
   views_check.py lib-arc LIB FROM TO               no timing arc from pin FROM to pin TO
   views_check.py selftest OLD.lef NEW.lef LIB_WITH_ARC FROM TO
+  views_check.py strap-selftest OLD.lef NEW.lef    lef-pins fails on a copy of NEW with one M9 strap moved
 """
 import os
 import re
@@ -123,6 +124,8 @@ def main(argv):
         return 0
     if len(argv) == 6 and argv[0] == "selftest":
         return selftest(*argv[1:])
+    if len(argv) == 3 and argv[0] == "strap-selftest":
+        return strap_selftest(*argv[1:])
     print(__doc__.strip())
     return 2
 
@@ -167,6 +170,32 @@ def selftest(old_lef, new_lef, lib_with_arc, source, sink):
     failures += not found
     print("views check: self-test " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
+
+
+# The supply straps are pins of the abstract, so one strap moved by its own width must fail the comparison.
+def strap_selftest(old_lef, new_lef):
+    faults, _, _ = compare_lef(old_lef, new_lef)
+    if faults:
+        print(f"strap selftest: FAIL, the two abstracts differ already ({len(faults)} differences)")
+        return 1
+    text = open(new_lef).read()
+    power = re.search(r"^  PIN VDD$.*?^  END VDD$", text, re.M | re.S)
+    strap = re.search(r"LAYER M9 ;\s*RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", power.group(0)) if power else None
+    if not strap:
+        raise Unreadable(f"{new_lef}: no M9 shape of VDD")
+    left, bottom, right, top = (float(value) for value in strap.groups())
+    width = right - left
+    moved = f"RECT  {left + width:g} {bottom:g} {right + width:g} {top:g} ;"
+    line_start = text.rfind("RECT", 0, power.start() + strap.end())
+    line_end = text.index(";", line_start) + 1
+    damaged_text = text[:line_start] + moved + text[line_end:]
+    with tempfile.TemporaryDirectory() as scratch:
+        damaged = os.path.join(scratch, "moved_strap.lef")
+        open(damaged, "w").write(damaged_text)
+        faults, _, _ = compare_lef(old_lef, damaged)
+    print(f"strap selftest: the VDD strap at x = {left:g} um moved by {width:g} um gives {len(faults)} differences")
+    print("strap selftest: " + ("PASS" if faults else "FAIL"))
+    return 0 if faults else 1
 
 
 if __name__ == "__main__":

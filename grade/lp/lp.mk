@@ -179,6 +179,8 @@ lp-selftests: lp-handoff
 	@failed=""; \
 	$(LP_OWN) floorplan-check-selftest || failed="$$failed floorplan-check"; \
 	python3 scripts/spare_check.py --selftest $(LP_FINAL_DEF) --settings $(LP_SETTINGS) || failed="$$failed spare-check"; \
+	python3 scripts/views_check.py strap-selftest $(LP_SLOT_LEF) $(LP_HANDOFF)/invalidation_agent.lef || failed="$$failed views-strap"; \
+	$(MAKE) --no-print-directory lp-bench-patch-selftest || failed="$$failed bench-patch"; \
 	if [ -n "$$failed" ]; then echo "self-tests of 1.4 failed:$$failed"; exit 1; fi; echo "self-tests of 1.4 passed"
 
 # What CI runs of 1.4: its lock and design checks, the bench-patch check and synthesis with its gating
