@@ -30,13 +30,17 @@ LP_NETLIST := $(LP_BUILD)/synth/invalidation_agent.v
 LP_FINAL_DEF := $(LP_BUILD)/final/invalidation_agent.def
 LP_FINAL_NETLIST := $(LP_BUILD)/final/invalidation_agent.v
 LP_JOBS ?= 4
-# The grade's sign-off run, whose activity and power project 1.4's flip-flop power before routing
-LP_GRADE_SIGNOFF ?= $(GRADE_SIGNOFF_OUT)
+# The flip-flops' activity and power in the grade's sign-off run, which project 1.4's flip-flop power before
+# routing, cut down by grade/lp/activity_excerpt.py
+LP_GRADE_ACTIVITY := grade/lp/grade_activity.tcl.gz
+LP_GRADE_POWER := grade/lp/grade_flop_power.tsv.gz
+LP_GATING_PROJECTED = python3 scripts/gating_report.py --projected --activity $(LP_GRADE_ACTIVITY) --power $(LP_GRADE_POWER) \
+  --reasons grade/lp/gating_reasons.tsv
 
 ifeq ($(filter $(FLOW_BUILD),$(GRADE_BUILD) $(GRADE_ECO_BUILD) $(LP_BUILD)),)
 
 .PHONY: lp-sources lp-design lp-bench lp-synth lp-ref-synth lp-equiv lp-equiv-selftest lp-bench-patch-check \
-  lp-bench-patch-selftest lp-floorplan lp-place lp-gating-placed lp-final lp-gating lp-handoff lp-views \
+  lp-bench-patch-selftest lp-floorplan lp-place lp-gating-synth lp-gating-placed lp-activity-excerpt lp-final lp-gating lp-handoff lp-views \
   lp-handoff-compare lp-picture lp-checks lp-selftests lp-ci
 
 LP_SAVED_STAMPS := $(STAMPS)
@@ -119,11 +123,17 @@ lp-floorplan: $(LP_PATCHED)
 lp-place: $(LP_PATCHED)
 	$(LP_FLOW) flow-place
 
-# Gating report on the placed netlist, its flip-flop power projected from the grade's sign-off run
+# Gating report on the synthesized and the placed netlist, its flip-flop power projected from the grade's
+lp-gating-synth: lp-synth
+	$(LP_GATING_PROJECTED) $(LP_NETLIST) --out $(LP_BUILD)/gating_synth.txt
+
 lp-gating-placed: lp-place
-	python3 scripts/gating_report.py $(LP_BUILD)/detail_place.v --projected \
-	  --activity $(LP_GRADE_SIGNOFF)/activity/activity.tcl --power $(LP_GRADE_SIGNOFF)/power/instances.tsv \
-	  --reasons grade/lp/gating_reasons.tsv --out $(LP_BUILD)/gating_placed.txt
+	$(LP_GATING_PROJECTED) $(LP_BUILD)/detail_place.v --out $(LP_BUILD)/gating_placed.txt
+
+# The grade's excerpt, written again from its sign-off run
+lp-activity-excerpt:
+	python3 grade/lp/activity_excerpt.py $(GRADE_SIGNOFF_OUT)/activity/activity.tcl $(GRADE_SIGNOFF_OUT)/power/instances.tsv \
+	  $(LP_GRADE_ACTIVITY) $(LP_GRADE_POWER)
 
 lp-final: $(LP_PATCHED)
 	$(LP_FLOW) flow-final
@@ -185,6 +195,6 @@ lp-selftests: lp-handoff
 
 # What CI runs of 1.4: its lock and design checks, the bench-patch check and synthesis with its gating
 # report against the grade's activity
-lp-ci: lp-design lp-bench-patch-check lp-synth
+lp-ci: lp-design lp-bench-patch-check lp-gating-synth
 
 endif
