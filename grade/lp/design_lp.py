@@ -8,11 +8,18 @@ if len(sys.argv) != 4:
 design_path, settings, out_path = sys.argv[1:]
 design = json.load(open(design_path))
 
-# Every bench run at 1.000 ns, so that the workload's activity is that of 1.0 GHz
+# Every bench run at 1.000 ns
+# The sign-off appends +period_ns with clk's period to every run, and the locked power measurement names
+# the workload's run test=workload, so the runs carry no period of their own, and clk's must be 1.000 ns.
+clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+if design["clocks"][0]["port"] != "clk" or len(clocks) != 1 or clocks[0]["period_ns"] != 1.0:
+    sys.exit(f"design_lp: clk must be the first clock, at 1.000 ns: {design['clocks']}")
 runs = design["bench"]["plusargs"]
-missing = [run for run in runs if "+period_ns=1.000" not in run.split()]
-if missing:
-    sys.exit(f"design_lp: bench runs without +period_ns=1.000: {missing}")
+if any(run.split().count("+period_ns=1.000") != 1 for run in runs):
+    sys.exit(f"design_lp: bench runs not at +period_ns=1.000: {runs}")
+design["bench"]["plusargs"] = [" ".join(word for word in run.split() if word != "+period_ns=1.000") for run in runs]
+if "+test=workload" not in design["bench"]["plusargs"]:
+    sys.exit("design_lp: no run +test=workload")
 
 design["flow"]["config"] = settings
 with open(out_path, "w") as out:
