@@ -531,6 +531,95 @@ fails on a copy with one M1 shape added and on one with a cell moved by a
 site (``make grade-eco-selftests``).
 
 
+Release 1.4, the low-power grade
+--------------------------------
+
+The grade spends most of its power on clock edges that do no work. Every one
+of the 14 macros is clocked in every cycle, and the kit's macro model charges
+1.345 pJ an edge, 2.69 mW a macro at 1.0 GHz, whether its chip enable is high
+or not. Over the sustained workload the chip enables are high in 3%
+(directory) to 57% (ITag) of the cycles. Of the 14,812 registers, 8,012 sit
+on the ungated clock at about 1.25 uW each, and 6,799 of those change in
+fewer than one cycle in a hundred. Release 1.4 gates both, with the function
+of 1.3, AGENT_ID 0x49410104 and the grade's slot, and is laid out anew.
+
+Its sources are 1.3's with two RTL patches of its own. The first sets AGENT_ID
+and nothing else, and 1.3 with that part alone is the reference of the
+equivalence job. The second adds the clock gates and the ``scan_en`` inputs
+that they need, and nothing else: every register keeps its name, width,
+reset and next-state function. 1.4's bench patch changes the five expected
+AGENT_ID values and nothing else, which ``make lp-bench-patch-check`` holds
+in CI.
+
+Macro gates
+~~~~~~~~~~~
+
+Each SRAM wrapper puts a ``clock_gate`` on its macro's clock pin. Its enable
+is the net on the macro's ``ce_in``, which is the collar's output (the
+functional enable, or BIST's while BIST owns the macro), so BIST runs as
+before and the macro sees an edge only in a cycle in which it reads or
+writes. Test enable is ``scan_en``. No stage is added to a memory path.
+
+The grade's tree stage takes each macro off the clock and hangs it on the
+leaf feed nearest its clock pin, one buffer ahead of the registers that launch
+its inputs. 1.4's tree stage (``grade/lp/cts.tcl``) does the same with the
+gate: before the tree is built the gate's clock pin is taken off, so the tree
+builder doesn't clock it as a register gate (about 80 ps ahead of the
+registers), and afterwards the gate is placed at the macro's clock pin as an
+ICGx5, in place of the grade's BUFx12f, and fed from that leaf feed. The
+macro's clock then arrives as in 1.2, and the gate's enable is timed to the
+clock one stage earlier.
+
+Register gates
+~~~~~~~~~~~~~~
+
+One gate serves a group of at least eight register bits, and its enable is
+true in every cycle in which a bit of the group may change, the synchronous
+reset included. Registers with a load condition take it. Bits written as set
+and clear terms take the OR of the group's terms, 16 bits at a time for the
+retirement's 256-bit vectors (``live <= (live & ~retire_hit & ~verdict_hit) |
+take_hit`` opens the gate of ``live[16g +: 16]`` when a retire, a verdict or
+a take falls in that group). Where the exact condition is deep, such as the
+port's accept behind a 50% input delay or a decode of a wide compare, the
+enable is a shallower superset. An unpacked array (the intake's and the
+retirement's queues, the directory's verdicts, the register file's requester
+IDs) takes one gate for the whole array, because writes on several clocks
+would make it a memory that the RTL reading can't map to flip-flops.
+
+=========================== ======= ======== ===========================================
+unit                        gates   bits     examples
+=========================== ======= ======== ===========================================
+completion matcher          137     2,341    a gate per lane, FIFO entry, group and stage
+register file, timeout scan 56      1,697    requester IDs, enables, counters, scan state
+register port, BIST         21      349      core-side data, collar bus, sequencer
+retirement, allocator       112     2,006    live, queued, split-done, timed-out by 16
+splitter, builder, intake   13      1,149    per-function vectors, capture and load
+=========================== ======= ======== ===========================================
+
+That puts 14,089 registers behind 1,012 gates (704 of them the grade's) and
+leaves 723 on the ungated clock. The gating report
+(``scripts/gating_report.py``) lists every ungated group of eight bits or
+more with its reason (``grade/lp/gating_reasons.tsv``): the intake's port
+words, which change in every other cycle, and a few groups whose only exact
+enable would compare after an adder or on a macro's read data. The report
+projects flip-flop power on the placed netlist from the grade's activity by
+register name, 1.64 mW as a lower bound against the grade's 10.24 mW.
+
+Proof
+~~~~~
+
+``make lp-equiv`` proves 1.4's synthesized netlist equal to that of 1.3's
+sources with 1.4's AGENT_ID part, register by register and output by output,
+with library clock gates read as enables. The macros are black boxes there,
+and a black box has no register to fold an enable into, so a structural check
+(``scripts/macro_gate_check.py``) first shows each macro's clock coming from
+a gate whose enable is the macro's ``ce_in`` net and whose test enable is
+``scan_en``, and the job then compares the macros' other pins.
+``make lp-equiv-selftest`` sees the job fail on a register gate with one
+enable term dropped, on a macro gate fed from the collar's input enable and
+with AGENT_ID left at 0x49410103.
+
+
 Pipelines
 ---------
 
