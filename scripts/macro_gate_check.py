@@ -9,6 +9,7 @@ MACRO_COUNT = 14
 MACRO_CELL = re.compile(r'fakeram\w*$')
 GATE_CELL = re.compile(r'ICGx\w*_ASAP7_75t_\w+$')
 BUFFER_CELL = re.compile(r'(BUFx|HB)\w*_ASAP7_75t_\w+$')
+INVERTER_CELL = re.compile(r'(INVx|CKINV)\w*_ASAP7_75t_\w+$')
 OUTPUT_PINS = {'Y', 'Q', 'QN', 'GCLK', 'CON', 'SN', 'H', 'L'}
 
 instance_pattern = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
@@ -46,14 +47,18 @@ def build_drivers(instances):
 
 
 def source(net, instances, drivers):
-    """Follow a net back through buffers. Returns the net reached and the buffers passed."""
+    """Follow a net back through buffers and pairs of inverters, as repair builds them on scan_en.
+    Returns the net reached, with a leading ~ if an odd number of inverters stands between, and the
+    cells passed."""
     passed = []
+    inverted = False
     while True:
         found = drivers.get(net, [])
-        if len(found) != 1 or not BUFFER_CELL.match(found[0][1]):
-            return net, passed
+        if len(found) != 1 or not (BUFFER_CELL.match(found[0][1]) or INVERTER_CELL.match(found[0][1])):
+            return ('~' if inverted else '') + net, passed
         name = found[0][0]
         passed.append(name)
+        inverted ^= bool(INVERTER_CELL.match(found[0][1]))
         net = instances[name][1].get('A', '')
 
 
