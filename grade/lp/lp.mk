@@ -151,7 +151,7 @@ lp-picture: lp-final
 	$(call run_logged,FLOW_BUILD=$(LP_BUILD) LAYOUT_SETTINGS=$(LP_SETTINGS) PATHS_OUT=$(LP_PATHS) PATHS_COUNT=5 \
 	  $(LAYOUT) flow/worst_path_cells.tcl,$(LP_BUILD)/final/worst_paths.log)
 	python3 flow/picture_marked.py $(LP_FINAL_DEF) $(LP_BUILD)/final/routed_marked.png \
-	  --mark "register clock gates" '#10a040' '*_gate*' --mark "macro clock gates" '#e8101c' '*u_macro_gate*' \
+	  --mark "macro clock gates" '#e8101c' '*u_macro_gate*' --mark "register clock gates" '#1060e0' '*_gate*' \
 	  --paths $(LP_PATHS) \
 	  --paths-timer "slacks of setup at the slow corner in func by the router's timer on its own extracted parasitics; the sign-off extracts and times again" \
 	  --macro 'g_dir_ram*' directory --macro 'u_payload_ram*' payload --macro 'u_state_ram*' 'command state' \
