@@ -101,6 +101,14 @@ dict for {name root} $sram_clocks {
   set feed [feed_of [driver_of $nearest]]
   if {$feed eq "NULL"} { error "the leaf [$nearest getName] for $name has no clock net ahead of it" }
 
+  # One stage further up
+  # The gate takes about 35 ps longer than the grade's buffer at the slow corner. Hung on the leaf feed,
+  # it clocked the macros that much after 1.2 did, and the macros' inputs took 1,651 hold buffers
+  # against the grade's 335. Fed from the net ahead of the leaf feed's driver, the macro's clock arrives
+  # about as in 1.2.
+  set feed_driver [driver_of $feed]
+  if {$feed_driver ne "NULL" && [feed_of $feed_driver] ne "NULL"} { set feed [feed_of $feed_driver] }
+
   # Gate beside the pin edge, outside the halo
   set gate [dict get $sram_gates $name]
   $gate swapMaster $gate_master
