@@ -23,24 +23,26 @@ out anew in the same slot: its outline and all 511 pins of its abstract are
 those of 1.1, but every cell, the clock tree and the grid below M9 are its own.
 Release 1.3 is a revision of 1.2 in metal and vias alone: every cell, fill
 cell and clock tree of 1.2 stays as built, and only M1 to M3 and V1 and V2 of
-its layout change (section Masks of release 1.3).
+its layout change (section Masks of release 1.3). Release 1.4 is a low-power
+grade with the function of 1.3, its register and macro clocks gated, laid out
+anew in the slot of 1.2 (section Release 1.4).
 
-============================= =================== ====================== ======================= ============================
-                              release 1.0         release 1.1            release 1.2             release 1.3
-============================= =================== ====================== ======================= ============================
-tag                           ``v1.0``            ``v1.1``               ``v1.2``                ``v1.3``
-``clk`` in func and mbist     1.111 ns (900 MHz)  1.111 ns (900 MHz)     1.000 ns (1.0 GHz)      1.000 ns (1.0 GHz)
-``AGENT_ID``                  0x49410100          0x49410101             0x49410102              0x49410103
-TIMEOUT reset value, ticks of 0x4000 (16,384)     0x4000 (16,384)        0x4000 (16,384)         0x471C (18,204)
+============================= =================== ====================== ======================= ============================ ======================
+                              release 1.0         release 1.1            release 1.2             release 1.3                  release 1.4
+============================= =================== ====================== ======================= ============================ ======================
+tag                           ``v1.0``            ``v1.1``               ``v1.2``                ``v1.3``                     ``v1.4``
+``clk`` in func and mbist     1.111 ns (900 MHz)  1.111 ns (900 MHz)     1.000 ns (1.0 GHz)      1.000 ns (1.0 GHz)           1.000 ns (1.0 GHz)
+``AGENT_ID``                  0x49410100          0x49410101             0x49410102              0x49410103                   0x49410104
+TIMEOUT reset value, ticks of 0x4000 (16,384)     0x4000 (16,384)        0x4000 (16,384)         0x471C (18,204)              0x471C (18,204)
 1,024 ``clk`` cycles
-TIMEOUT reset time            18.6 ms             18.6 ms                16.8 ms                 18.6 ms
-``iommu_snoop_valid`` to      one gate within the no path                no path                 no path
+TIMEOUT reset time            18.6 ms             18.6 ms                16.8 ms                 18.6 ms                      18.6 ms
+``iommu_snoop_valid`` to      one gate within the no path                no path                 no path                      no path
 ``iommu_cmd_ready``           cycle
-spare cells                   none                972 in 81 groups       984 in 82 groups        975 free, 9 in use
-masks changed                                     metal and base         all, a new layout       M2, M3, V1, V2
-views                         ``views/``          ``views/release-1.1/`` ``views/release-1.2/``  ``views/release-1.3/``
-hand-off folder               ``build/handoff``   ``build/handoff_eco1`` ``build/handoff_grade`` ``build/handoff_grade_eco1``
-============================= =================== ====================== ======================= ============================
+spare cells                   none                972 in 81 groups       984 in 82 groups        975 free, 9 in use           984 in 82 groups
+masks changed                                     metal and base         all, a new layout       M2, M3, V1, V2               all, a new layout
+views                         ``views/``          ``views/release-1.1/`` ``views/release-1.2/``  ``views/release-1.3/``       ``views/release-1.4/``
+hand-off folder               ``build/handoff``   ``build/handoff_eco1`` ``build/handoff_grade`` ``build/handoff_grade_eco1`` ``build/handoff_lp``
+============================= =================== ====================== ======================= ============================ ======================
 
 For the die, 1.1 changes three things. The abstract's pins and outline are
 those of 1.0, which ``make views-check`` compares shape by shape (511 pins
