@@ -128,6 +128,64 @@ Every other layer is the same in both files, M1 among them (the new V1 vias
 sit inside the cells' M1 pins), as are the base layers and the 534,312 fill
 cells. There is no metal fill.
 
+Release 1.4
+-----------
+
+For the die, 1.4 takes the slot of 1.2. Its abstract has the outline, the 511
+pins and the M9 straps of 1.2's (``make lp-checks`` compares them), but every
+cell, the clock tree and the grid below M9 are its own, so the die must take
+1.4's views and SDCs. Software reads 0x49410104 from AGENT_ID, and TIMEOUT
+resets to 0x471C as in 1.3. Every port behaves as in 1.3, cycle for cycle.
+
+What changes is power. The sustained workload at 1.0 GHz, TT, with the
+layout's parasitics (runs release-1.3 for 1.2 and 1.3, lp-4 for 1.4):
+
+=============================== =========== =========== ===========
+figure                          release 1.2 release 1.3 release 1.4
+=============================== =========== =========== ===========
+power (mW)                      73.6        73.6        35.8
+macros (mW)                     54.4        54.4        27.3
+flip-flops (mW)                 10.2        10.2        2.1
+clock network (mW)              6.4         6.4         3.9
+logic (mW)                      2.5         2.5         2.5
+clock insertion, SS / TT / FF   223 / 166   223 / 166   235 / 172
+(ps)                            / 135       / 135       / 137
+static drop, worst rail (%)     2.23        2.23        0.87
+=============================== =========== =========== ===========
+
+The macro part of the saving rests on the kit's macro model, which charges
+1.345 pJ on every clock edge of every macro, whether its chip enable is high
+or not. 1.4 stops the macro's clock in every cycle in which its chip enable is
+low, so in that model the macros' power falls by half. A compiled SRAM that
+gates its own clock inside on a low enable would save less, and the die's
+power budget should take 1.4's macro figure as an upper bound of the saving.
+The analysis powers per macro of the requirements stay added in full.
+
+The ports in 1.4's Liberty models, beside 1.2's and 1.3's (ps, from the
+block's clock pin; run lp-4):
+
+=========================== ==================== ============== ============== ==============
+port                        arc                  release 1.2    release 1.3    release 1.4
+=========================== ==================== ============== ============== ==============
+``iommu_cmd_valid``         setup, slow          187.2          187.3          290.5
+``iommu_cpl_ready``         setup, slow          209.1          209.1          186.4
+``rp_desc_ready``           setup, slow          123.8          123.8          123.7
+``rp_cpl_valid``            setup, slow          126.2          126.3          161.3
+``iommu_cmd_ready``         clock to out, slow   610.1          610.1          625.5
+``iommu_cpl_valid``         clock to out, slow   643.6          643.6          635.0
+``iommu_snoop_ready``       clock to out, slow   620.2          620.2          623.8
+``rp_desc_valid``           clock to out, slow   493.7          493.7          521.8
+``rp_cpl_ready``            clock to out, slow   565.5          565.5          575.8
+``iommu_cpl_valid``         min out, fast        263.1          263.1          230.7
+``reg_ack``                 clock to out, slow   296.0          296.0          298.2
+=========================== ==================== ============== ============== ==============
+
+The setup of ``iommu_cmd_valid`` rises by 103 ps. Its worst path runs into
+the register file's read data, whose register now sits behind a gate, and
+gated branches of the tree are clocked up to about 40 ps ahead of the ungated
+ones, so the register captures earlier. The port's budget of 40% of the
+period outside is still met, with 41.5 ps to spare at SS on the routed block.
+
 Outline and orientation
 -----------------------
 

@@ -31,13 +31,18 @@ grade-signoff-3 bf8a4f1   SIGNOFF PASS (1.2)    +44.6      0       +10.2  0     
 release-1.2     eae3805   SIGNOFF PASS, release +44.6      0       +10.2  0        0     21,738 sign-off
 grade-eco-1     94a1ebe   SIGNOFF PASS (1.3)    +44.6      0       +10.2  0        0     21,738 sign-off
 release-1.3     afad0fa   SIGNOFF PASS, release +44.6      0       +10.2  0        0     21,738 sign-off
+lp-1            d923b76   whole sign-off        +28.2      0       +9.9   0        0     n/a
+lp-2            draft     whole sign-off        +34.9      0       +7.1   0        0     n/a
+lp-3            6778508   sign-off, stopped     +8.0 route 0       +12.1  0        n/a   n/a
+lp-4            8e711d0   SIGNOFF PASS (1.4)    +37.6      0       +9.0   0        0     21,998 sign-off
 =============== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
 every mode and corner, DRC counts the markers of rules that stock blocks do not
 break, and area is the cells and macros as placed. The route runs were made on
 7d44b81 with the layout stages and grid of their records, before those were
-committed.
+committed. Run lp-2 was made on a draft of 1.4's gate patch that was not committed,
+and lp-3's figures are the router's timer's, as its sign-off was stopped.
 
 Route-4 and route-5 are the layouts fix5 and fix7 of record hold-1, built in
 folders of their own with the scripts of the next commit before it was made
