@@ -184,7 +184,7 @@ The setup of ``iommu_cmd_valid`` rises by 103 ps. Its worst path runs into
 the register file's read data, whose register now sits behind a gate, and
 gated branches of the tree are clocked up to about 40 ps ahead of the ungated
 ones, so the register captures earlier. The port's budget of 40% of the
-period outside is still met, with 41.5 ps to spare at SS on the routed block.
+period outside is still met, with 41.5 ps to spare at SS by the router's timer on the routed block, and the sign-off's port budget checks pass (run lp-4).
 
 Outline and orientation
 -----------------------

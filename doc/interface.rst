@@ -270,9 +270,9 @@ addr   name           type  reset       bits
 ====== ============== ===== =========== =====================================================
 
 AGENT_ID reads 0x49410100 in release 1.0, 0x49410101 in 1.1, 0x49410102 in
-1.2 and 0x49410103 in 1.3. TIMEOUT's reset value of 0x4000 ticks is 18.6 ms
-with ``clk`` at 900 MHz and 16.8 ms at 1.0 GHz, so release 1.3 resets it to
-0x471C, which is 18.6 ms at 1.0 GHz.
+1.2, 0x49410103 in 1.3 and 0x49410104 in 1.4. TIMEOUT's reset value of 0x4000
+ticks is 18.6 ms with ``clk`` at 900 MHz and 16.8 ms at 1.0 GHz, so releases
+1.3 and 1.4 reset it to 0x471C, which is 18.6 ms at 1.0 GHz.
 
 STATUS.idle is 1 when no tag is live, no command or completion is inside the
 agent or waiting at a port, no function enable is in progress and the directory

@@ -603,7 +603,30 @@ more with its reason (``grade/lp/gating_reasons.tsv``): the intake's port
 words, which change in every other cycle, and a few groups whose only exact
 enable would compare after an adder or on a macro's read data. The report
 projects flip-flop power on the placed netlist from the grade's activity by
-register name, 1.64 mW as a lower bound against the grade's 10.24 mW.
+register name, 1.64 mW as a lower bound against the grade's 10.24 mW. The
+sign-off of the final layout measures 2.14 mW (run lp-4).
+
+Power
+~~~~~
+
+The sustained workload run at 1.0 GHz, TT, with the layout's parasitics
+(runs release-1.3 and lp-4):
+
+================== ======== ======== =======================================
+part               1.2 (mW) 1.4 (mW) why it moved
+================== ======== ======== =======================================
+macros             54.4     27.3     a macro is clocked only with ce_in high
+flip-flops         10.2     2.1      14,089 registers behind a gate
+clock network      6.4      3.9      gated branches idle, fewer sinks on
+                                     the ungated tree
+logic              2.5      2.5
+leakage            1.9      1.9      about 2,300 more cells, mostly gates
+                                     and hold buffers
+total              73.6     35.8     goal at most 44.0
+================== ======== ======== =======================================
+
+The drop falls with the power, from 2.23% to 0.87% on the worse rail, on the
+grade's grid.
 
 Proof
 ~~~~~
