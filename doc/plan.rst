@@ -620,7 +620,7 @@ flip-flops         10.2     2.1      14,089 registers behind a gate
 clock network      6.4      3.9      gated branches idle, fewer sinks on
                                      the ungated tree
 logic              2.5      2.5
-leakage            1.9      1.9      about 2,300 more cells, mostly gates
+leakage            1.9      1.9      about 2,100 more cells, mostly gates
                                      and hold buffers
 total              73.6     35.8     goal at most 44.0
 ================== ======== ======== =======================================
