@@ -35,6 +35,7 @@ lp-1            d923b76   whole sign-off        +28.2      0       +9.9   0     
 lp-2            draft     whole sign-off        +34.9      0       +7.1   0        0     n/a
 lp-3            6778508   sign-off, stopped     +8.0 route 0       +12.1  0        n/a   n/a
 lp-4            8e711d0   SIGNOFF PASS (1.4)    +37.6      0       +9.0   0        0     21,998 sign-off
+release-1.4     a6d0110   SIGNOFF PASS, release +37.6      0       +9.0   0        0     21,998 sign-off
 =============== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of

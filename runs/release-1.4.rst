@@ -14,7 +14,7 @@ folder, from 09:08 UTC, in two lanes:
   signed off 1.3 (36 minutes).
 - It then ran the own checks of the five releases, 1.4's gating report (no
   quiet ungated group without a reason) and its equivalence job against 1.3
-  (``equiv_lp: PASS``), and ended at 11:02 UTC, 114 minutes in all, with
+  (``equiv_lp: PASS``), and ended at 11:01 UTC, 113 minutes in all, with
   ``make signoff: every step passed``.
 
 No more than two sign-offs ran at once. Verdict lines:
