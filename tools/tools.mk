@@ -34,3 +34,6 @@ tools-present:
 # Equivalence of 1.4's synthesis with that of 1.3's sources and 1.4's AGENT_ID, clock gates read as enables
 EQUIV_LP = $(PINNED) bash tools/equiv_lp.sh
 EQUIV_LP_SELFTEST = $(PINNED) bash tools/equiv_lp_selftest.sh
+
+# The races run of 1.4's bench, each part without and with 1.4's mends: Poppy, four states
+RACES_CHECK = $(PINNED) bash tools/races_check.sh
