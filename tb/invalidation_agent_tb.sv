@@ -213,6 +213,8 @@ module invalidation_agent_tb;
   bit log_completions;
   bit [127:0] descriptor_log[$];
   bit log_descriptors;
+  longint last_snoop_take;
+  longint last_command_take;
   longint desc_ready_off_after;
 
   function automatic void fail(string text);
@@ -461,11 +463,13 @@ module invalidation_agent_tb;
                  rp_cpl_data[47:16], rp_cpl_data[50:48]);
     end
     if (snoop_take) begin
+      last_snoop_take = cycle;
       model.on_snoop(iommu_snoop_data);
       void'(snoop_queue.pop_front());
       snoop_offered = 1'b0;
     end
     if (command_take) begin
+      last_command_take = cycle;
       c = model.on_command(iommu_cmd_data);
       void'(command_queue.pop_front());
       command_offered = 1'b0;
@@ -983,6 +987,8 @@ module invalidation_agent_tb;
     snoop_wait_command_offered = 0;
     last_descriptor = '0;
     descriptor_count = 0;
+    last_snoop_take = -1;
+    last_command_take = -2;
     quiet_reported = 1'b0;
     quiet_first_violation = 0;
     quiet_last_violation = 0;
@@ -1059,6 +1065,7 @@ module invalidation_agent_tb;
       "resets": test_resets();
       "bist": test_bist();
       "stress": test_stress();
+      "races": test_races();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

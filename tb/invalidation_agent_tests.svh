@@ -1801,3 +1801,199 @@
     check_drop_count("stress");
     check_idle(1'b1, "stress end");
   endtask
+
+  // -------------------------------------------------------------------------------------------
+  // races: the last free of a command beside its timeout mark while the completion port is held,
+  // a snoop and a command of one port cycle beside a directory clear, and register writes while
+  // BIST runs. +part=N runs one part alone.
+
+  // Part 1: a command whose last ITag is freed while the completion queue is full is done, also
+  // when it is marked before the free leaves the retirement FIFO, by age or by a disable.
+  task automatic last_free_behind_full_queue(bit by_disable);
+    longint start;
+    longint held_until;
+    bit [7:0] tag;
+    int func;
+    int filtered;
+    string what;
+
+    what = by_disable ? "last free behind a full completion queue, then a disable"
+                      : "last free behind a full completion queue, then the timeout";
+    func = by_disable ? 14 : 13;
+    tag = by_disable ? 8'h71 : 8'h70;
+    set_timeout(by_disable ? 32'h40 : 32'h1);
+    enable_function(func);
+    directory_clear(func);
+    device_delay_min = 100;
+    device_delay_max = 100;
+    cpl_ready_percent = 0;
+    // Thirty filtered commands fill the completion queue; with a disable to come, only twelve, all
+    // of them taken before the write.
+    filtered = by_disable ? 12 : 30;
+    start = cycle;
+    push_command(tag, func, 20'h0c0de, 1'b1, 1'b1, 64'h7000, 1);
+    for (int i = 0; i < filtered; i++)
+      push_command(8'(8'h80 + i), func, 20'h0dead, 1'b1, 1'b0, 64'h100 + i, 1);
+    wait_held(func, 1, 300, what);
+    while (device_held(func) != 0 && cycle < start + 600)
+      tick();
+    if (device_held(func) != 0)
+      fail($sformatf("%s: the device did not answer", what));
+    ticks(100);
+    if (by_disable && command_queue.size() != 0)
+      fail($sformatf("%s: %0d commands not taken before the disable", what, command_queue.size()));
+    if (by_disable) begin
+      // The disable comes long after the free and before any mark by age (64 ticks).
+      disable_function(func);
+      held_until = cycle + 3 * 1024;
+    end else
+      held_until = start + 4 * 1024;
+    wait_until(held_until);
+    expect_no_completion(tag, start, what);
+    cpl_ready_percent = 100;
+    wait_commands(2000, what);
+    expect_status(tag, start, STATUS_DONE, what);
+    for (int i = 0; i < filtered; i++)
+      expect_status(8'(8'h80 + i), start, STATUS_FILTERED, what);
+    device_delay_min = 2;
+    device_delay_max = 24;
+    if (by_disable)
+      enable_function(func);
+    wait_quiet(1000, what);
+  endtask
+
+  // Part 2: a snoop and a command taken in the same cycle, swept across the cycle at which a
+  // directory clear of their function reaches the core; the command is never filtered.
+  task automatic pairs_across_a_clear();
+    longint start;
+    bit [19:0] pasid;
+    bit [7:0] tag;
+    int paired;
+    int index;
+
+    enable_function(45);
+    pasid = 20'h2d2d5;
+    push_snoop(45, pasid, 1'b1);
+    ticks(20);
+    paired = 0;
+    for (int offset = 8; offset < 48; offset++) begin
+      tag = 8'(8'h40 + offset);
+      fork
+        directory_clear(45);
+      join_none
+      while (reg_req !== 1'b1)
+        tick();
+      ticks(offset);
+      start = cycle;
+      push_snoop(45, pasid, 1'b1, cycle + 1);
+      push_command(tag, 45, pasid, 1'b1, 1'b0, 64'h4500 + offset, 1, cycle + 1);
+      while ((snoop_queue.size() != 0 || command_queue.size() != 0) && cycle < start + 200)
+        tick();
+      if (last_snoop_take == last_command_take) begin
+        paired++;
+        wait_quiet(2000, "snoop and command of one cycle beside a clear");
+        index = find_completion(tag, start);
+        if (index < 0)
+          fail($sformatf("pair %0d cycles after reg_req: no completion for tag 0x%02h", offset, tag));
+        else if (completion_log_word[index][9:8] != STATUS_DONE)
+          fail($sformatf("pair %0d cycles after reg_req: the command of a snoop taken in its cycle completed %s",
+                         offset, status_name(completion_log_word[index][9:8])));
+      end
+      wait_quiet(2000, "snoop and command beside a clear");
+      while (reg_lock)
+        tick();
+      ticks(60);
+    end
+    $display("[%0d] pairs across a clear: %0d of 40 taken in one cycle", cycle, paired);
+    if (paired < 20)
+      fail($sformatf("pairs across a clear: only %0d of 40 snoop and command pairs taken in one cycle", paired));
+  endtask
+
+  // Part 3: directory clears written throughout a BIST run. The grid budget's assertion counts the
+  // chip enables of all 14 macros in every cycle; the clears have no effect.
+  task automatic clears_during_bist();
+    longint write_ack;
+    longint done_ack;
+    longint limit;
+    longint start;
+    bit [31:0] status;
+    bit [31:0] fail_bits;
+    int writes;
+
+    check_idle(1'b1, "before BIST");
+    reg_write_word(BIST_CONTROL_ADDRESS, 32'h1);
+    write_ack = reg_ack_cycle;
+    reg_read(STATUS_ADDRESS, status);
+    if (!status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE]) begin
+      fail($sformatf("STATUS 0x%08h: BIST start not accepted", status));
+      return;
+    end
+    model.bist_started();
+    requests.delete();
+    quiet_from = write_ack;
+    quiet_until = NEVER;
+    quiet_reported = 1'b0;
+    protocol_exempt = 1'b1;
+    done_ack = -1;
+    writes = 0;
+    limit = cycle + 40000;
+    // Clears are written over the first 5,600 cycles, through all four groups and well before the
+    // end of BIST (about 6,150 cycles), then STATUS is read until BIST is done.
+    while (done_ack < 0 && cycle < limit) begin
+      if (cycle < write_ack + 5600) begin
+        reg_write_word(DIR_CLEAR_ADDRESS, 32'(20 + writes % 8));
+        writes++;
+      end
+      reg_read(STATUS_ADDRESS, status);
+      if (status[STATUS_BIST_DONE])
+        done_ack = reg_ack_cycle;
+      else if (!status[STATUS_BIST_BUSY])
+        fail($sformatf("STATUS 0x%08h during BIST with clears written: busy bit clear", status));
+    end
+    if (done_ack < 0) begin
+      fail("BIST with clears written did not finish within 40,000 cycles");
+      return;
+    end
+    quiet_until = done_ack;
+    close_quiet_window();
+    limit = cycle + 2000;
+    while (iommu_snoop_ready !== 1'b1 && cycle < limit)
+      tick();
+    if (iommu_snoop_ready !== 1'b1)
+      fail("ports not ready after BIST with clears written");
+    protocol_exempt = 1'b0;
+    model.bist_ended();
+    $display("[%0d] BIST with %0d directory clears written while it ran", cycle, writes);
+    reg_read(BIST_FAIL_ADDRESS, fail_bits);
+    if (fail_bits[13:0] != 14'd0)
+      fail($sformatf("BIST_FAIL 0x%04h after BIST with clears written", fail_bits[13:0]));
+
+    // The clears had no effect: after BIST a command on an unsnooped bucket is not filtered.
+    for (int f = 20; f < 28; f++)
+      enable_function(f);
+    start = cycle;
+    for (int f = 20; f < 28; f++)
+      push_command(8'(8'hd0 + f - 20), f, 20'h5eed0 + 20'(f), 1'b1, 1'b0, 64'hd000 + f, 1);
+    wait_quiet(2000, "commands after BIST with clears written");
+    for (int f = 20; f < 28; f++)
+      expect_status(8'(8'hd0 + f - 20), start, STATUS_DONE, "command after a clear written during BIST");
+  endtask
+
+  task automatic test_races();
+    int part;
+
+    part = 0;
+    void'($value$plusargs("part=%d", part));
+    log_completions = 1'b1;
+    if (part == 0 || part == 1) begin
+      last_free_behind_full_queue(1'b0);
+      last_free_behind_full_queue(1'b1);
+    end
+    if (part == 0 || part == 2)
+      pairs_across_a_clear();
+    if (part == 0 || part == 3)
+      clears_during_bist();
+    set_timeout(32'h4000);
+    check_drop_count("races");
+    check_idle(1'b1, "races end");
+  endtask
