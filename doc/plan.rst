@@ -34,12 +34,21 @@ drive every macro pin and every functional port holds ready and valid low.
 
 Each domain has one active-low reset. It is asserted asynchronously into a
 two-flop reset synchronizer and released through it, and two plain flops follow
-the synchronizer. The synchronous reset that reaches the rest of the domain
-therefore both rises and falls on a clock edge. An asynchronous assertion that
-fell just before an edge could otherwise reach some of the 14,812 flops before
-their setup time and others after it, and let an output register capture a
-half-reset word (for example ``iommu_cpl_valid`` at 1 with a zero tag). In
-``test_mode`` the synchronizer is bypassed so that the tester drives the reset.
+the synchronizer. The synchronizer's second flop is set directly by the reset,
+so an assertion reaches the D pins of the first plain flops (``hard_stage`` and
+``reset_stage``) through its set pin with no clock edge between, and those flops
+capture it asynchronously; ``hard_reset`` and ``reset`` register it again, so
+each pair is a two-flop synchronizer for the assertion, while the release comes
+only through the synchronizer, two edges after the reset rises. The synchronous
+reset that reaches the rest of the domain therefore both rises and falls on a
+clock edge. An asynchronous assertion that fell just before an edge could
+otherwise reach some of the 14,812 flops before their setup time and others
+after it, and let an output register capture a half-reset word (for example
+``iommu_cpl_valid`` at 1 with a zero tag). Since ``hard_stage`` and
+``reset_stage`` sample the assertion each on its own, the core's two resets,
+``core_hard_reset`` and ``core_reset``, can assert one cycle apart. In
+``test_mode`` the synchronizer is bypassed so that the tester drives the reset,
+and the same flop pairs capture both of its edges.
 
 A core reset alone returns every core unit to idle. Accepted commands get no
 completion, every function is disabled and the directory is rewritten to all

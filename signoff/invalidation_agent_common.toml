@@ -86,10 +86,18 @@ to = ["u_core_reset.u_reset_sync.u_stage1", "u_core_reset.u_reset_sync.u_stage2"
 reason = "asynchronous assertion into each domain's reset synchronizer, released two edges later"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
+modes = ["func", "mbist"]
 from = ["rst_n", "cfg_rst_n"]
 to = ["u_core_reset.hard_stage", "u_core_reset.reset_stage", "u_cfg_reset.reset_stage"]
-reason = "the test-mode bypass of the reset synchronizer: with test_mode at 0 in func and mbist the bypass mux passes only the synchronizer's output, and the tester drives the reset directly only in scan test"
+reason = "asynchronous assertion through the reset synchronizer's second flop, whose set pin takes the reset and whose output passes the test-mode mux at test_mode 0: hard_stage and reset_stage capture it and hard_reset and reset register it again, a two-flop synchronizer for the assertion each; the release reaches them only through the synchronizer, two edges after the reset rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_core_reset.hard_stage", "u_core_reset.reset_stage", "u_cfg_reset.reset_stage"]
+reason = "in scan test test_mode bypasses the reset synchronizer and the tester drives the reset directly: hard_stage and reset_stage capture both of its edges and hard_reset and reset register them again"
 
 [[crossing]]
 scheme = "qualified"
