@@ -16,8 +16,17 @@ Groups
 
 The groups run in the order below. Each holds at most four macros, so that no
 more than four macros draw current at once (the grid budget of the
-specification). An assertion in the controller checks this in every cycle of
-the bench runs.
+specification). In release 1.4 the controller's active register also holds
+every functional chip enable low while BIST runs, so that no access of the
+units (a DIR_CLEAR's writes, an enable's init) reaches a macro outside the
+group under test, and a DIR_CLEAR written then is dropped. An assertion at the
+top counts the chip enables of all 14 macros, and fails in any cycle, from the
+decision of a start to the end of BIST, in which more than four are high; the
+bench's races run writes DIR_CLEAR through a whole BIST under it. Releases 1.0
+to 1.3 lack both: their collars pass a functional enable to a macro that is not
+selected, so a DIR_CLEAR written during the ITag group's test makes eight
+macros active for four cycles, and their assertion, in the controller, counts
+its select lines only.
 
 ===== ==================== ====================================== ======= ========== ========
 order group                macros                                 words   fail bits  cycles
@@ -107,9 +116,9 @@ Starting while commands are in flight
 -------------------------------------
 
 A start is refused while STATUS.idle is 0 or while the BIST runs. STATUS.idle
-is 0 while any tag is live, while a command or completion is inside the agent
-or waits at a port, while a function enable is in progress and until the
-directory sweep has ended. A refused start only sets STATUS bit 4, so traffic
+is 0 while any tag is live, while a command, snoop or completion is inside the
+agent or offered at a port, while a function enable or directory clear is in
+progress and until the directory sweep has ended. A refused start only sets STATUS bit 4, so traffic
 in flight goes on and completes as usual.
 
 A command, snoop or completion offered at a port in the very cycle in which the

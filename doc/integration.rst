@@ -24,8 +24,9 @@ those of 1.1, but every cell, the clock tree and the grid below M9 are its own.
 Release 1.3 is a revision of 1.2 in metal and vias alone: every cell, fill
 cell and clock tree of 1.2 stays as built, and only M1 to M3 and V1 and V2 of
 its layout change (section Masks of release 1.3). Release 1.4 is a low-power
-grade with the function of 1.3, its register and macro clocks gated, laid out
-anew in the slot of 1.2 (section Release 1.4).
+grade with the function of 1.3 and the mends of three faults that 1.0 to 1.3
+keep (section Faults open in releases 1.0 to 1.3), its register and macro
+clocks gated, laid out anew in the slot of 1.2 (section Release 1.4).
 
 ============================= =================== ====================== ======================= ============================ ======================
                               release 1.0         release 1.1            release 1.2             release 1.3                  release 1.4
@@ -135,7 +136,9 @@ For the die, 1.4 takes the slot of 1.2. Its abstract has the outline, the 511
 pins and the M9 straps of 1.2's (``make lp-checks`` compares them), but every
 cell, the clock tree and the grid below M9 are its own, so the die must take
 1.4's views and SDCs. Software reads 0x49410104 from AGENT_ID, and TIMEOUT
-resets to 0x471C as in 1.3. Every port behaves as in 1.3, cycle for cycle.
+resets to 0x471C as in 1.3. Every port behaves as in 1.3, cycle for cycle,
+except in the three cases that 1.4 mends (section Faults open in releases 1.0
+to 1.3).
 
 What changes is power. The sustained workload at 1.0 GHz, TT, with the
 layout's parasitics (runs release-1.3 for 1.2 and 1.3, lp-4 for 1.4):
@@ -185,6 +188,32 @@ the register file's read data, whose register now sits behind a gate, and
 gated branches of the tree are clocked up to about 40 ps ahead of the ungated
 ones, so the register captures earlier. The port's budget of 40% of the
 period outside is still met, with 41.5 ps to spare at SS by the router's timer on the routed block, and the sign-off's port budget checks pass (run lp-4).
+
+Faults open in releases 1.0 to 1.3
+----------------------------------
+
+Three inputs that the Interface specification allows give results that it
+forbids in releases 1.0, 1.1, 1.2 and 1.3. Their layouts are kept, so the
+faults stay open in them; release 1.4 mends all three (Plan, section Mends).
+
+- A command whose last ITag is freed while the agent's completion queue is
+  full (Interface, Requests that meet, Timeout beside a late completion)
+  completes as timed out: the IOMMU is told that a finished invalidation
+  failed. It needs the command's timeout mark to fall while the queue is full,
+  so long stalls of ``iommu_cpl_ready`` make it possible.
+- A snoop and a command taken in the same cycle as a DIR_CLEAR of their
+  function reaches the core (Interface, Requests that meet, Snoop and command
+  on one PASID): the command is filtered, and no Invalidate Request is sent
+  although the snoop came no later than the command. Software that writes no
+  DIR_CLEAR for a function while its ATS traffic runs stays clear of it.
+- A DIR_CLEAR written while BIST runs (specification, MBIST: at most four
+  macros active at once) makes up to eight macros draw current at once for
+  four cycles, against the grid budget of four. Software that writes no
+  DIR_CLEAR while STATUS bit 2 is 1 stays clear of it.
+
+The bench's races run (``+test=races``) shows each case. It runs in 1.4's
+bench only; on 1.3's sources with 1.4's assertion of the macros active in BIST
+each of its three parts fails (``make lp-races-check``).
 
 Outline and orientation
 -----------------------
@@ -298,8 +327,9 @@ Resets
 Each clock domain has one active-low asynchronous reset. It asserts at once,
 releases through a two-flop synchronizer and then passes two more flops, so the
 logic behind it sees a synchronous reset that reaches it within four edges of
-its clock. The clock must therefore run while its reset is low. The two resets
-can be asserted and released in any order. The Interface specification,
+its clock. The clock must therefore run while its reset is low. After
+power-up the two resets can be asserted and released in any order. The
+Interface specification,
 section Resets, gives the exact behaviour, which in short is:
 
 =============== =================================================================
@@ -317,7 +347,8 @@ reset alone     effect
 =============== =================================================================
 
 At power-up we expect the die to hold both resets low while both clocks run,
-then release them. Traffic can start when the ports raise ready again, after
+then release them. At power-up, ``rst_n`` is released no earlier than four
+``cfg_clk`` edges after ``cfg_rst_n`` has gone low. Traffic can start when the ports raise ready again, after
 the 256-cycle sweep, and the first register access can be made as soon as
 ``cfg_rst_n`` is high, since it waits for the core by itself. In
 ``test_mode`` the synchronizers are bypassed and the tester drives both resets

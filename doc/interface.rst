@@ -6,9 +6,11 @@ Invalidate Requests to the root port's TLP arbiter, takes the Invalidation
 Completions back and answers each command with one completion to the IOMMU.
 Software sets it up through a register port. Releases 1.0 and 1.1 behave the
 same at every port and register, except that AGENT_ID tells them apart, and
-they differ in one timing arc (section Commands). Releases 1.2 and 1.3 run
-``clk`` at 1.0 GHz, and 1.3 also resets TIMEOUT to a larger value (section
-Registers).
+they differ in one timing arc (section Commands). Releases 1.2, 1.3 and 1.4
+run ``clk`` at 1.0 GHz, and 1.3 and 1.4 also reset TIMEOUT to a larger value
+(section Registers). Release 1.4 meets every rule below; releases 1.0 to 1.3
+break three of them (Integration notes, section Faults open in releases 1.0 to
+1.3).
 
 Ports
 -----
@@ -133,12 +135,13 @@ Register port
 ~~~~~~~~~~~~~
 
 The register port is a four-phase handshake on ``cfg_clk``. The host raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable, the
-agent raises ``reg_ack`` once the access is done, the host then drops
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable while
+``reg_req`` is high, the agent raises ``reg_ack`` once the access is done, the host then drops
 ``reg_req`` and the agent drops ``reg_ack``. The host raises ``reg_req`` again
 only after it has seen ``reg_ack`` low. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. An access takes a few ``cfg_clk`` cycles, because the
-request and the acknowledge each pass a two-flop synchronizer.
+request and the acknowledge each pass a two-flop synchronizer. ``cfg_clk`` may
+stop while no access is pending.
 
 Normal operation
 ----------------
@@ -211,16 +214,22 @@ Completions
 
 The agent looks up ``rid`` among the enabled functions (the lowest slot wins if
 two have the same requester ID). A completion whose ``rid`` matches no enabled
-function is dropped and counted in DROP_COUNT. For each set bit i of
+function is dropped and counted in DROP_COUNT 15:0 only. For each set bit i of
 ``vector``, if ITag i of that function is in use, its count of completions is
 raised by one, and when that count reaches ``cc`` (0 meaning 8) the ITag is
 free and its piece is done. A set bit for an ITag that is not in use is dropped
 and counted. An ITag is free for a new piece at most six cycles after the
-completion that freed it was taken.
+completion that freed it was taken. A drop is counted in DROP_COUNT within 64
+cycles of its completion's transfer.
 
 A command is done when all its pieces have been sent and all their ITags are
-free. Its completion is offered within 20 cycles of the completion that freed
-its last ITag, when ``iommu_cpl_ready`` has been high.
+free. Its completion is offered within 192 cycles of the completion that freed
+its last ITag, when ``iommu_cpl_ready`` has been high from that completion on
+and the agent's completion queue was empty at it (Plan, section Retirement and
+timeout). An error or filtered completion is offered within 64 cycles of its
+command's transfer, not counting cycles in which ``iommu_cpl_ready`` is low or
+a completion is taken. A piece is picked at most 16 descriptors ahead of the
+one on the port.
 
 Throughput
 ~~~~~~~~~~
@@ -244,13 +253,18 @@ is sent once no earlier piece of it can still be counted. ITags that its
 requests still hold stay in use until their completions arrive (they are then
 freed without effect on any command) or until software disables and enables the
 function. A command is marked no earlier than TIMEOUT ticks and no later than
-TIMEOUT + 2 ticks after it was taken.
+TIMEOUT + 2 ticks after it was taken. A marked command still queued behind
+others of its function completes when it reaches the head of the queue; the
+marked heads of one function leave one every 64 cycles. The same holds after a
+disable. A command whose status is decided, filtered or done once its last
+ITag is freed, keeps it however long its completion waits at the port.
 
 Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. Unmapped addresses read 0 and
-ignore writes. Every register returns to its reset value on a core reset.
+ignore writes. Write-only registers, and bits that the table does not name,
+read 0 and ignore writes. Every register returns to its reset value on a core reset.
 
 ====== ============== ===== =========== =====================================================
 addr   name           type  reset       bits
@@ -274,15 +288,17 @@ AGENT_ID reads 0x49410100 in release 1.0, 0x49410101 in 1.1, 0x49410102 in
 ticks is 18.6 ms with ``clk`` at 900 MHz and 16.8 ms at 1.0 GHz, so releases
 1.3 and 1.4 reset it to 0x471C, which is 18.6 ms at 1.0 GHz.
 
-STATUS.idle is 1 when no tag is live, no command or completion is inside the
-agent or waiting at a port, no function enable is in progress and the directory
-sweep has ended. ITags still held by devices do not count.
+STATUS.idle is 1 when no tag is live, no command, snoop or completion is inside
+the agent or offered at a port, no function enable or directory clear is in
+progress and the directory sweep has ended. ITags still held by devices do not count.
 
 Software enables a function only when none of its commands is live and its
 device has answered, or can no longer answer, every Invalidate Request sent for
-it. After a disable the agent picks no new piece of the function, but a
-descriptor already picked is still sent, so software waits until the last
-command of the function has completed and the device has answered what was
+it. After a disable the agent picks no new piece of the function. After the
+write that disables a function, and after a command's timed-out completion, at
+most two of their descriptors, those already waiting at the descriptor port,
+are still offered, so software waits until the last command of the function
+has completed and the device has answered what was
 sent up to then (after a device reset, or once the Invalidation Completion
 timeout has passed). The enable also waits inside the agent until no piece of
 the function is left between its pick and the root port.
@@ -290,8 +306,11 @@ the function is left between its pick and the root port.
 Writing FUNCTION[f] with bit 16 set, while the function is disabled, starts its
 enable. All 32 ITags of the function are made free and their entries cleared,
 and only then does bit 16 read 1. Bit 17 reads 1 in between. Writing bit 16 as
-0 disables the function at once. The requester ID is written in both cases and
-is used from the next completion on.
+0 disables the function at once. A disable written while bit 17 is 1 cancels
+that enable. The requester ID is written in both cases and is used from the
+next completion on. A descriptor carries the requester ID that its function
+held when the descriptor was built, so at most two descriptors are offered with
+the old ID after a change.
 
 The BIST fail bits are, from bit 0: directory banks 0 to 3, ITag table macros 0
 to 3, range cursor macros 0 to 3, command state, payload.
@@ -311,7 +330,9 @@ Directory clear beside a snoop
   rises. DIR_CLEAR and snoops reach the directory in one order. A snoop that reaches it
   before the clear is cleared, and one after it sets its bit again. Because the
   register port is asynchronous to ``clk``, which of the two a snoop near the
-  write falls on is free.
+  write falls on is free. A snoop taken before the write falls on either side
+  of the clear, and one taken more than 16 cycles after ``reg_ack`` rises
+  falls after it.
 
 Back-to-back completions to one function
   Completions are applied in the order taken. The second sees the counts and
@@ -330,8 +351,10 @@ Timeout beside a late completion
 
 Function disabled in mid-traffic
   From the write on, the function's completions are dropped and counted, no new
-  piece of it is picked, and new commands for it end with error. Pieces that
-  were picked before the write may still be sent. Its live commands
+  piece of it is picked, and new commands for it end with error. After the
+  write that disables a function, and after a command's timed-out completion,
+  at most two of their descriptors, those already waiting at the descriptor
+  port, are still offered. Its live commands
   are marked timed out within two ticks and complete as timed out. This
   holds even if the function is enabled again in between, because while any
   tag is live, an enable that follows a disable waits until the timeout scan
@@ -362,12 +385,19 @@ Core reset (``rst_n``)
   value, every function is disabled and every presence bit is set. The sweep
   takes 256 cycles, and the ports are ready again from the cycle after it ends.
   A register access waits, without ``reg_ack``, until the core is out of reset.
+  The core is out of reset when its sweep starts, so a register access is
+  served during the sweep, and a DIR_CLEAR acknowledged then takes effect when
+  the sweep ends.
 
 Register port reset (``cfg_rst_n``)
   ``reg_ack`` falls within four ``cfg_clk`` edges and the handshake returns to
   idle. An access that the core had already begun is finished there, and no
   other core state changes. ``reg_req`` high when the reset ends starts a new
   access.
+
+At power-up, ``rst_n`` is released no earlier than four ``cfg_clk`` edges after
+``cfg_rst_n`` has gone low. After power-up the two resets can be asserted and
+released in any order.
 
 BIST
 ----
@@ -377,7 +407,8 @@ Writing 1 to BIST_CONTROL while the agent is idle starts March C-
 macro, in four groups that each hold at most four macros: the directory, the
 ITag table, the range cursors, then command state with payload. While it runs,
 STATUS bit 2 is 1, every ready and valid output of the ``clk`` ports is low and
-the register port still works. It ends in under 30,000 cycles with STATUS bit 3
+the register port still works. A DIR_CLEAR written while BIST runs has no
+effect. It ends in under 30,000 cycles with STATUS bit 3
 set and BIST_FAIL showing each macro that read a wrong value. The core is then
 reinitialized as after a core reset, except that the registers keep their
 values and every function is disabled.

@@ -550,15 +550,51 @@ or not. Over the sustained workload the chip enables are high in 3%
 (directory) to 57% (ITag) of the cycles. Of the 14,812 registers, 8,012 sit
 on the ungated clock at about 1.25 uW each, and 6,799 of those change in
 fewer than one cycle in a hundred. Release 1.4 gates both, with the function
-of 1.3, AGENT_ID 0x49410104 and the grade's slot, and is laid out anew.
+of 1.3 but for the mends of three faults (below), AGENT_ID 0x49410104 and the
+grade's slot, and is laid out anew.
 
-Its sources are 1.3's with two RTL patches of its own. The first sets AGENT_ID
-and nothing else, and 1.3 with that part alone is the reference of the
-equivalence job. The second adds the clock gates and the ``scan_en`` inputs
-that they need, and nothing else: every register keeps its name, width,
-reset and next-state function. 1.4's bench patch changes the five expected
-AGENT_ID values and nothing else, which ``make lp-bench-patch-check`` holds
-in CI.
+Its sources are 1.3's with four RTL patches of its own, applied in this order.
+The first sets AGENT_ID and nothing else. The second brings out each macro's
+chip enable for the assertion of the grid budget, and the third mends the
+three faults; 1.3 with these three parts is the reference of the equivalence
+job. The fourth adds the clock gates and the ``scan_en`` inputs that they
+need, and nothing else: every register keeps its name, width, reset and
+next-state function. 1.4's bench patch changes the five expected AGENT_ID
+values and nothing else, which ``make lp-bench-patch-check`` holds in CI; the
+races run that shows the faults is in the bench itself and is listed in 1.4's
+description alone.
+
+Mends
+~~~~~
+
+Three inputs that the interface allows gave results that it forbids, in 1.0
+to 1.3 alike. Release 1.4 mends each where it arises; 1.0 to 1.3 keep their
+layouts and the faults.
+
+=============================== ================================================== ==================================================
+fault in 1.0 to 1.3             cause                                              mend in 1.4
+=============================== ================================================== ==================================================
+a command whose last ITag is    the retirement FIFO waits for room in the          a marker completes its command as done when the
+freed while the completion      completion queue, the scan marks the still-live    command's split is done and its count is zero
+queue is full completes as      command, and its marker then completes it          (section Retirement and timeout)
+timed out                       as timed out
+a DIR_CLEAR between a snoop     the snoop and the command of one port cycle are    the command's lookup entry carries a flag when its
+and the command of its cycle    two lookups, and a clear can start between them    own-cycle snoop is on its function and bucket, and
+filters the command                                                                the directory takes its bit as set (section
+                                                                                   Commands and snoops)
+eight macros active during      a collar passes the functional enable whenever     the BIST active register holds every functional
+BIST                            its macro is not selected, and a DIR_CLEAR         chip enable low, and a DIR_CLEAR written while BIST
+                                starts with no regard to BIST                      runs is dropped (BIST description, section Groups)
+=============================== ================================================== ==================================================
+
+The bench's races run (``+test=races``) has one part for each: the last free
+behind thirty filtered completions with the completion port held, marked by
+age and, in a second case, by a disable; a snoop and a command of one cycle
+swept across a DIR_CLEAR, each such command required not to be filtered; and
+DIR_CLEAR written through a whole BIST under the new assertion.
+``make lp-races-check`` runs each part in four-state simulation on 1.3's
+sources with 1.4's AGENT_ID and assertion but without the mends, where each
+must fail with its own message, and on 1.4's sources, where each must pass.
 
 Macro gates
 ~~~~~~~~~~~
@@ -641,7 +677,7 @@ Proof
 ~~~~~
 
 ``make lp-equiv`` proves 1.4's synthesized netlist equal to that of 1.3's
-sources with 1.4's AGENT_ID part, register by register and output by output,
+sources with 1.4's AGENT_ID, check and mends, register by register and output by output,
 with library clock gates read as enables. The macros are black boxes there,
 and a black box has no register to fold an enable into, so a structural check
 (``scripts/macro_gate_check.py``) first shows each macro's clock coming from
@@ -687,6 +723,13 @@ one-deep bypass on bank and word is complete. A lookup that would read the bank
 being written in that cycle waits one cycle. For a snoop and a command on one
 PASID in the same port cycle, the snoop reads in N+2 and the command in N+3, and
 the command's bit test takes the snoop's pending word in N+4.
+
+In release 1.4 the intake marks a command's lookup entry as snooped when the
+snoop of its port cycle, queued right ahead of it, is on the command's function
+and bucket, and the directory takes a snooped command's bit as set. A DIR_CLEAR
+that starts between the two lookups then filters neither: the snoop was taken
+no later than the command, so the command sees it. In 1.0 to 1.3 such a clear
+filters the command.
 
 A DIR_CLEAR stops new lookups, waits for the compare and write stages to empty,
 and writes zeros to the function's four words in all four banks. After a core
@@ -835,10 +878,34 @@ in the cycles in which the splitter pops a queue, so a push and a pop never
 meet on the function queues. The count table has one read port. In a pick
 cycle it serves the pick, and otherwise it takes one entry from the retirement
 FIFO, so the FIFO drains three entries a frame. A free that brings the count to zero on
-a split, live command that is not timed out queues a done completion. A marker
-queues the timed-out completion. A filtered or error verdict queues its
-completion directly, and an error changes no tag state because the command was
-never taken.
+a split, live command that is not timed out queues a done completion. A
+command's split is done when its last piece is picked; in release 1.4 the pick
+that drops the rest of a timed-out command leaves it clear. The FIFO waits
+while the completion queue holds more than six entries, so a command whose last
+ITag is freed can still be marked before that free leaves the FIFO. Its marker
+comes behind every free made before the mark, and in 1.4 it queues a done
+completion when the command's split is done and its count is zero, else the
+timed-out one; in 1.0 to 1.3 every marker queues the timed-out one. A filtered
+or error verdict queues its completion directly, and an error changes no tag
+state because the command was never taken.
+
+A done completion is offered within 192 cycles of the completion that freed
+the command's last ITag, when ``iommu_cpl_ready`` is high from that completion
+on and the completion queue is empty at it. By the room rule at most 32
+entries are ahead of that completion's frees in the FIFO, and it frees at most
+32 ITags, so at most E = 64 entries leave the FIFO up to and including the
+last free. The first of its frees enters the FIFO six cycles after its
+transfer, and the FIFO and its groups push one entry a cycle, so from then on
+an entry leaves the FIFO in every cycle but those of a pick (at most one in
+four) and those in which the completion queue holds more than six. With
+``iommu_cpl_ready`` high the queue hands one completion to the port in every
+cycle, and it grows only in a cycle in which a verdict and a retirement both
+push, which needs a retirement push: so it holds more than six in at most E
+cycles. The E entries therefore leave within L cycles, where
+L <= E + E + (L/4 + 1), that is L <= (8E + 4)/3 = 172, and the done completion
+then waits behind at most six others and the output register. 6 + 172 + 8 is
+186 cycles, within 192. The same bound holds for the done completions of 1.0
+to 1.3.
 
 The timeout scan writes function and timestamp into the command state at the
 take. A tick is 1,024 cycles and the timestamp has 24 bits. In every phase 3
