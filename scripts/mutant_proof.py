@@ -17,10 +17,15 @@ TIMEOUT_S = 3600
 DEPTH = 8
 
 
-def rtl_files():
+def rtl_files(sources):
     # The register port is replaced by a free access source (tests/cases/mutant_proofs).
+    # sources is the root of the RTL: the project's own, or a release's patched copy.
     files = json.load(open(ROOT / "design.json"))["files"]
-    return [ROOT / name for name in files if Path(name).name != "register_port.sv"]
+    paths = [sources / name for name in files if Path(name).name != "register_port.sv"]
+    missing = [str(path) for path in paths if not path.is_file()]
+    if missing:
+        sys.exit(f"no such source: {missing[0]}")
+    return paths
 
 
 def cut_points(case):
@@ -33,21 +38,23 @@ def cut_points(case):
     return names
 
 
-def read_design(case, folder):
+def read_design(case, folder, sources):
     # A cut net is driven by a free value in every cycle. That only adds behaviour, so a proof
     # with cuts holds without them, and a case cuts what its property does not depend on.
     cuts = "".join(f"select -assert-any w:{name}\ncutpoint w:{name}\n" for name in cut_points(case))
-    sources = [CASES / "cells.sv", CASES / "macros.sv", CASES / "register_port.sv"]
-    sources += rtl_files()
-    sources += [CASES / "harness.sv", case]
+    files = [CASES / "cells.sv", CASES / "macros.sv", CASES / "register_port.sv"]
+    files += rtl_files(sources)
+    files += [CASES / "harness.sv", case]
     script = folder / "read.ys"
     script.write_text(
         f"read_slang --top {TOP} --compat vcs --ignore-timing --ignore-assertions --single-unit "
-        f"-I{ROOT / 'rtl'} " + " ".join(str(source) for source in sources) + "\n"
+        f"-I{sources / 'rtl'} " + " ".join(str(name) for name in files) + "\n"
         f"read_verilog -formal -sv -overwrite {case}\n"
         f"hierarchy -top {TOP}\n"
         "proc\n"
         "flatten\n"
+        # Arrays become flops, so that one written on a gated clock is moved onto clk like the rest.
+        "memory\n"
         "opt_clean\n"
         + cuts +
         "opt_clean\n"
@@ -189,6 +196,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", help="check in tests/cases/mutant_proofs, without .sv, or a path to one")
     parser.add_argument("--out", required=True, help="build folder of this proof")
+    parser.add_argument("--sources", default=str(ROOT),
+                        help="root of the RTL to prove on (default: the project's; a release's patched copy)")
     parser.add_argument("--expect", choices=["pass", "fail"], default="pass",
                         help="fail: the case is a planted bad input and must give a counterexample")
     options = parser.parse_args()
@@ -202,7 +211,9 @@ def main():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
 
-    read_design(case, folder)
+    sources = Path(options.sources).resolve()
+    print(f"{case.stem}: RTL from {sources}")
+    read_design(case, folder, sources)
     gates, moved = ungate(folder / "flat.il", folder / "ungated.il")
     print(f"{case.stem}: {gates} clock gates, {moved} flops moved onto clk")
 

@@ -1,4 +1,4 @@
-# Proofs for the surviving control mutants, run outside CI
+# Proofs for the surviving control mutants, run in CI (make ci)
 # Each case in tests/cases/mutant_proofs is proved on its own, on one core.
 
 BUILD ?= build

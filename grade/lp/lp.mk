@@ -43,7 +43,7 @@ LP_GATING_PROJECTED = python3 scripts/gating_report.py --projected --activity $(
 
 ifeq ($(filter $(FLOW_BUILD),$(GRADE_BUILD) $(GRADE_ECO_BUILD) $(LP_BUILD)),)
 
-.PHONY: lp-sources lp-design lp-bench lp-races-check lp-synth lp-ref-synth lp-equiv lp-equiv-selftest lp-bench-patch-check \
+.PHONY: lp-sources lp-design lp-bench lp-races-check lp-mutant-proofs lp-synth lp-ref-synth lp-equiv lp-equiv-selftest lp-bench-patch-check \
   lp-bench-patch-selftest lp-floorplan lp-place lp-gating-synth lp-gating-placed lp-activity-excerpt lp-final lp-gating lp-handoff lp-views \
   lp-handoff-compare lp-picture lp-checks lp-selftests lp-ci
 
@@ -97,6 +97,20 @@ lp-ref-synth: $(LP_REF_NETLIST)
 # and the check of the macros active in BIST, without the mends, and passes on 1.4's sources
 lp-races-check: $(LP_PATCHED)
 	$(RACES_CHECK) $(LP_BUILD)/races_check $(LP_UNMENDED_SRC) $(LP_SRC)
+
+# Proofs on 1.4's sources that the control mutants surviving its bench change nothing: the BIST term of
+# the completion valid (as on 1.0) and the directory's clear-active term of lookup_ready; then the
+# converse of the second, which is false, must end in a counterexample
+LP_MUTANT_PROOFS := retirement_cpl_gate directory_clear_active
+lp-mutant-proofs: $(LP_PATCHED)
+	@failed=""; \
+	for proof in $(LP_MUTANT_PROOFS); do \
+	  python3 scripts/mutant_proof.py $$proof --sources $(LP_SRC) --out $(LP_BUILD)/mutant_proofs/$$proof \
+	    || failed="$$failed $$proof"; \
+	done; \
+	python3 scripts/mutant_proof.py directory_clear_converse --sources $(LP_SRC) --expect fail \
+	  --out $(LP_BUILD)/mutant_proofs/selftest || failed="$$failed selftest"; \
+	if [ -n "$$failed" ]; then echo "mutant proofs of 1.4 failed:$$failed"; exit 1; fi; echo "mutant proofs of 1.4 passed"
 
 # The flow's rules in 1.4's folder
 LP_FLOW = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_BUILD) HANDOFF_DIR=$(LP_HANDOFF) \
@@ -207,8 +221,8 @@ lp-selftests: lp-handoff
 	$(MAKE) --no-print-directory lp-bench-patch-selftest || failed="$$failed bench-patch"; \
 	if [ -n "$$failed" ]; then echo "self-tests of 1.4 failed:$$failed"; exit 1; fi; echo "self-tests of 1.4 passed"
 
-# What CI runs of 1.4: its lock and design checks, the bench-patch check, the races check and synthesis with
-# its gating report against the grade's activity
-lp-ci: lp-design lp-bench-patch-check lp-races-check lp-gating-synth
+# What CI runs of 1.4: its lock and design checks, the bench-patch check, the races check, the proofs of its
+# surviving mutants and synthesis with its gating report against the grade's activity
+lp-ci: lp-design lp-bench-patch-check lp-races-check lp-mutant-proofs lp-gating-synth
 
 endif

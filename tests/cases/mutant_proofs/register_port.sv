@@ -1,9 +1,11 @@
 // Register port for the mutant proofs: any access in any cycle
 // The crossing is cut, so the core side of every access is left free. That covers every
 // sequence the real crossing can give, and the proofs do not depend on cfg_clk.
+// scan_en is the input that release 1.4's clock gates add; 1.0 leaves it unconnected.
 module register_port (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [9:0]  reg_addr,
