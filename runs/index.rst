@@ -36,6 +36,8 @@ lp-2            draft     whole sign-off        +34.9      0       +7.1   0     
 lp-3            6778508   sign-off, stopped     +8.0 route 0       +12.1  0        n/a   n/a
 lp-4            8e711d0   SIGNOFF PASS (1.4)    +37.6      0       +9.0   0        0     21,998 sign-off
 release-1.4     a6d0110   SIGNOFF PASS, release +37.6      0       +9.0   0        0     21,998 sign-off
+crossings-1     3b16cb2   --only crossings      n/a        n/a     n/a    n/a      n/a   n/a
+lp-5            3b16cb2   SIGNOFF PASS (1.4)    +56.5      0       +10.3  0        0     21,984 sign-off
 =============== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -114,3 +116,10 @@ frozen netlist is derived in the plan's section on size.
    release-1.2
    grade-eco-1
    release-1.3
+   lp-1
+   lp-2
+   lp-3
+   lp-4
+   release-1.4
+   crossings-1
+   lp-5

@@ -50,19 +50,19 @@ invalidation_agent_1ghz_eco1,wire_length_um,558203
 invalidation_agent_1ghz_lp,bench_bist_cycles,6411
 invalidation_agent_1ghz_lp,bench_cycles_per_completion,4
 invalidation_agent_1ghz_lp,bench_cycles_per_message,4
-invalidation_agent_1ghz_lp,cell_area_um2,10858.1
+invalidation_agent_1ghz_lp,cell_area_um2,10843.9
 invalidation_agent_1ghz_lp,core_area_um2,40395.9
 invalidation_agent_1ghz_lp,die_area_um2,41293.5
-invalidation_agent_1ghz_lp,excepted_endpoints,324
+invalidation_agent_1ghz_lp,excepted_endpoints,340
 invalidation_agent_1ghz_lp,exceptions,13
-invalidation_agent_1ghz_lp,hold_slack_ns,0.008979
+invalidation_agent_1ghz_lp,hold_slack_ns,0.010275
 invalidation_agent_1ghz_lp,max_delays_ns,11
 invalidation_agent_1ghz_lp,period_ns,1
-invalidation_agent_1ghz_lp,power_mw,35.8216
-invalidation_agent_1ghz_lp,setup_slack_ns,0.037567
-invalidation_agent_1ghz_lp,synth_cells,59413
-invalidation_agent_1ghz_lp,timed_endpoints,113292
-invalidation_agent_1ghz_lp,wire_length_um,577404
+invalidation_agent_1ghz_lp,power_mw,35.8443
+invalidation_agent_1ghz_lp,setup_slack_ns,0.056532
+invalidation_agent_1ghz_lp,synth_cells,59776
+invalidation_agent_1ghz_lp,timed_endpoints,113355
+invalidation_agent_1ghz_lp,wire_length_um,555154
 invalidation_agent_eco1,bench_bist_cycles,6411
 invalidation_agent_eco1,bench_cycles_per_completion,4
 invalidation_agent_eco1,bench_cycles_per_message,4
