@@ -141,18 +141,18 @@ except in the three cases that 1.4 mends (section Faults open in releases 1.0
 to 1.3).
 
 What changes is power. The sustained workload at 1.0 GHz, TT, with the
-layout's parasitics (runs release-1.3 for 1.2 and 1.3, lp-4 for 1.4):
+layout's parasitics (runs release-1.3 for 1.2 and 1.3, lp-5 for 1.4):
 
 =============================== =========== =========== ===========
 figure                          release 1.2 release 1.3 release 1.4
 =============================== =========== =========== ===========
 power (mW)                      73.6        73.6        35.8
 macros (mW)                     54.4        54.4        27.3
-flip-flops (mW)                 10.2        10.2        2.1
+flip-flops (mW)                 10.2        10.2        2.2
 clock network (mW)              6.4         6.4         3.9
 logic (mW)                      2.5         2.5         2.5
-clock insertion, SS / TT / FF   223 / 166   223 / 166   235 / 172
-(ps)                            / 135       / 135       / 137
+clock insertion, SS / TT / FF   223 / 166   223 / 166   232 / 171
+(ps)                            / 135       / 135       / 138
 static drop, worst rail (%)     2.23        2.23        0.87
 =============================== =========== =========== ===========
 
@@ -165,29 +165,31 @@ power budget should take 1.4's macro figure as an upper bound of the saving.
 The analysis powers per macro of the requirements stay added in full.
 
 The ports in 1.4's Liberty models, beside 1.2's and 1.3's (ps, from the
-block's clock pin; run lp-4):
+block's clock pin; run lp-5):
 
 =========================== ==================== ============== ============== ==============
 port                        arc                  release 1.2    release 1.3    release 1.4
 =========================== ==================== ============== ============== ==============
-``iommu_cmd_valid``         setup, slow          187.2          187.3          290.5
-``iommu_cpl_ready``         setup, slow          209.1          209.1          186.4
-``rp_desc_ready``           setup, slow          123.8          123.8          123.7
-``rp_cpl_valid``            setup, slow          126.2          126.3          161.3
-``iommu_cmd_ready``         clock to out, slow   610.1          610.1          625.5
-``iommu_cpl_valid``         clock to out, slow   643.6          643.6          635.0
-``iommu_snoop_ready``       clock to out, slow   620.2          620.2          623.8
-``rp_desc_valid``           clock to out, slow   493.7          493.7          521.8
-``rp_cpl_ready``            clock to out, slow   565.5          565.5          575.8
-``iommu_cpl_valid``         min out, fast        263.1          263.1          230.7
-``reg_ack``                 clock to out, slow   296.0          296.0          298.2
+``iommu_cmd_valid``         setup, slow          187.2          187.3          164.8
+``iommu_cpl_ready``         setup, slow          209.1          209.1          169.1
+``rp_desc_ready``           setup, slow          123.8          123.8          96.1
+``rp_cpl_valid``            setup, slow          126.2          126.3          113.4
+``iommu_cmd_ready``         clock to out, slow   610.1          610.1          631.3
+``iommu_cpl_valid``         clock to out, slow   643.6          643.6          651.6
+``iommu_snoop_ready``       clock to out, slow   620.2          620.2          625.7
+``rp_desc_valid``           clock to out, slow   493.7          493.7          524.9
+``rp_cpl_ready``            clock to out, slow   565.5          565.5          549.1
+``iommu_cpl_valid``         min out, fast        263.1          263.1          221.7
+``reg_ack``                 clock to out, slow   296.0          296.0          309.9
 =========================== ==================== ============== ============== ==============
 
-The setup of ``iommu_cmd_valid`` rises by 103 ps. Its worst path runs into
-the register file's read data, whose register now sits behind a gate, and
-gated branches of the tree are clocked up to about 40 ps ahead of the ungated
-ones, so the register captures earlier. The port's budget of 40% of the
-period outside is still met, with 41.5 ps to spare at SS by the router's timer on the routed block, and the sign-off's port budget checks pass (run lp-4).
+The arcs are those of 1.4's own layout and tree. Against 1.2 the largest moves
+are the minimum clock-to-output of ``iommu_cpl_valid`` at the fast corner and
+the setup of ``iommu_cpl_ready`` (41 and 40 ps less) and the clock-to-output of
+``rp_desc_valid`` (31 ps more), so the die checks hold at the IOMMU with 1.4's
+models, and every port budget check of the sign-off passes (run lp-5). The models agree with the flat timing of the routed block
+within 0.5 ps over the 24 ports and arcs compared at each corner (``make
+lp-handoff-compare``).
 
 Faults open in releases 1.0 to 1.3
 ----------------------------------

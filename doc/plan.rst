@@ -641,7 +641,7 @@ retirement, allocator       112     2,006    live, queued, split-done, timed-out
 splitter, builder, intake   13      1,149    per-function vectors, capture and load
 =========================== ======= ======== ===========================================
 
-That puts 14,089 registers behind 1,012 gates (704 of them the grade's) and
+That puts 14,098 of the 14,821 registers of 1.4 behind 1,012 gates (704 of them the grade's) and
 leaves 723 on the ungated clock. The gating report
 (``scripts/gating_report.py``) lists every ungated group of eight bits or
 more with its reason (``grade/lp/gating_reasons.tsv``): the intake's port
@@ -649,19 +649,19 @@ words, which change in every other cycle, and a few groups whose only exact
 enable would compare after an adder or on a macro's read data. The report
 projects flip-flop power on the placed netlist from the grade's activity by
 register name, 1.64 mW as a lower bound against the grade's 10.24 mW. The
-sign-off of the final layout measures 2.14 mW (run lp-4).
+sign-off of the final layout measures 2.15 mW (run lp-5).
 
 Power
 ~~~~~
 
 The sustained workload run at 1.0 GHz, TT, with the layout's parasitics
-(runs release-1.3 and lp-4):
+(runs release-1.3 and lp-5):
 
 ================== ======== ======== =======================================
 part               1.2 (mW) 1.4 (mW) why it moved
 ================== ======== ======== =======================================
 macros             54.4     27.3     a macro is clocked only with ce_in high
-flip-flops         10.2     2.1      14,089 registers behind a gate
+flip-flops         10.2     2.2      14,098 registers behind a gate
 clock network      6.4      3.9      gated branches idle, fewer sinks on
                                      the ungated tree
 logic              2.5      2.5
