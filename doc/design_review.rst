@@ -485,3 +485,50 @@ on it. Its findings are P1 to P5.
        are held by the views check against 1.2's abstract.
      - ``frozen`` in 1.4's sign-off, and the views check, seen to fail on a
        copy with one M9 strap moved
+
+Found after release 1.4
+-----------------------
+
+Three faults were found after release 1.4 was first laid out, each on an input
+that the interface allows, and each shared by releases 1.0 to 1.3. They are
+mended in 1.4's RTL, which was laid out anew (run lp-5); 1.0 to 1.3 keep their
+layouts and the faults (Integration notes, section Faults open in releases 1.0
+to 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With ``iommu_cpl_ready`` held low, thirty filtered completions fill the
+       completion queue, and the free of a one-page command's ITag waits in
+       the retirement FIFO, which needs room there. The timeout scan marks the
+       still-live command a tick later, and it completes as timed out
+       although its last ITag was freed long before the mark.
+     - serious
+     - The orphan marker, which follows every free made before the mark,
+       completes its command as done when its split is done and its count is
+       zero. The split is done only at a last pick that is a piece.
+     - ``test=races``, part 1: the mark by age and by a disable
+   * - F2
+     - A snoop and a command of one port cycle are two lookups, and a
+       DIR_CLEAR that reaches the directory between them filters the command.
+     - serious
+     - The command's lookup entry is marked when its own-cycle snoop is on its
+       function and bucket, and the directory takes its bit as set.
+     - ``test=races``, part 2: pairs swept across a DIR_CLEAR
+   * - F3
+     - A DIR_CLEAR written while BIST tests the ITag group drives the four
+       directory macros beside the four under test: eight active. The
+       controller's assertion counted its select lines only.
+     - serious
+     - The BIST active register holds every functional chip enable low, and a
+       DIR_CLEAR written while BIST runs is dropped. An assertion at the top
+       counts the chip enables of all 14 macros.
+     - ``test=races``, part 3: DIR_CLEAR written through a BIST; the
+       assertion in every run
