@@ -38,6 +38,7 @@ lp-4            8e711d0   SIGNOFF PASS (1.4)    +37.6      0       +9.0   0     
 release-1.4     a6d0110   SIGNOFF PASS, release +37.6      0       +9.0   0        0     21,998 sign-off
 crossings-1     3b16cb2   --only crossings      n/a        n/a     n/a    n/a      n/a   n/a
 lp-5            3b16cb2   SIGNOFF PASS (1.4)    +56.5      0       +10.3  0        0     21,984 sign-off
+release-1.4.1   f48c677   SIGNOFF PASS, release +56.5      0       +10.3  0        0     21,984 sign-off
 =============== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -123,3 +124,4 @@ frozen netlist is derived in the plan's section on size.
    release-1.4
    crossings-1
    lp-5
+   release-1.4.1
