@@ -31,7 +31,7 @@ clocks gated, laid out anew in the slot of 1.2 (section Release 1.4).
 ============================= =================== ====================== ======================= ============================ ======================
                               release 1.0         release 1.1            release 1.2             release 1.3                  release 1.4
 ============================= =================== ====================== ======================= ============================ ======================
-tag                           ``v1.0``            ``v1.1``               ``v1.2``                ``v1.3``                     ``v1.4``
+tag                           ``v1.0``            ``v1.1``               ``v1.2``                ``v1.3``                     ``v1.4.1``
 ``clk`` in func and mbist     1.111 ns (900 MHz)  1.111 ns (900 MHz)     1.000 ns (1.0 GHz)      1.000 ns (1.0 GHz)           1.000 ns (1.0 GHz)
 ``AGENT_ID``                  0x49410100          0x49410101             0x49410102              0x49410103                   0x49410104
 TIMEOUT reset value, ticks of 0x4000 (16,384)     0x4000 (16,384)        0x4000 (16,384)         0x471C (18,204)              0x471C (18,204)
