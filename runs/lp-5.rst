@@ -57,7 +57,7 @@ enable never runs its hold branch.
 
 The own checks of 1.2 on this layout (``make lp-checks``), the self-tests
 (``make lp-selftests``), the equivalence job against 1.3's sources with 1.4's
-AGENT_ID, check and mends (``make lp-equiv``: eqcheck exit 0, registers
+AGENT_ID, check and mends (``make lp-equiv``: the job passed, registers
 paired, clock gates as enables, 14 macros by the structural check) and its
 self-test, the gating report on the placed netlist and the races check
 (``make lp-races-check``: each part fails without the mends, passes with them)
