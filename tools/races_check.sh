@@ -1,6 +1,7 @@
 #!/bin/bash
-# The races run of the bench in Poppy, each of its three parts alone (+test=races +part=N): every part
-# must fail on the sources without 1.4's mends and pass on 1.4's own sources.
+# The races run of the bench in Poppy, each of its three parts alone (+test=races +part=N), at one
+# release's clock period: every part must fail on that release's sources without the mends of three
+# faults and pass on its own sources, which have them.
 #   part 1: the last free of a command behind a full completion queue; unmended, the command completes as
 #           timed out, which the reference model refuses ('expected done')
 #   part 2: a snoop and a command of one cycle beside a directory clear; unmended, the command is
@@ -8,12 +9,18 @@
 #   part 3: directory clears written while BIST runs; unmended, the grid budget's assertion
 #           (macros_active_at_most_four) fails
 # A run that stops for another reason, or prints no verdict, counts as neither.
-# usage: taskset -c CORES tools/races_check.sh WORK_DIR UNMENDED_SOURCES MENDED_SOURCES
+# Each source folder holds rtl/, tb/ and model/.
+# usage: taskset -c CORES tools/races_check.sh WORK_DIR UNMENDED_SOURCES MENDED_SOURCES PERIOD_NS
 set -uo pipefail
 tools_dir=$(dirname "$(realpath "$0")")
 repo_dir=$(dirname "$tools_dir")
-if [ $# -ne 3 ]; then
-  echo "usage: tools/races_check.sh WORK_DIR UNMENDED_SOURCES MENDED_SOURCES" >&2
+if [ $# -ne 4 ]; then
+  echo "usage: tools/races_check.sh WORK_DIR UNMENDED_SOURCES MENDED_SOURCES PERIOD_NS" >&2
+  exit 2
+fi
+period=$4
+if ! [[ $period =~ ^[0-9]+\.[0-9]{3}$ ]]; then
+  echo "races check: FAIL, period '$period' is not of the form N.NNN" >&2
   exit 2
 fi
 work=$(realpath -m "$1")
@@ -58,7 +65,7 @@ for tree in unmended mended; do
     log=$work/${tree}_part$part.log
     status=0
     (cd "$source_dir" && poppy sim -f "$work/$tree.f" --top invalidation_agent_tb --seed 1 --threads 1 \
-      --build-threads 2 +test=races +part="$part" +period_ns=1.000) > "$log" 2>&1 || status=$?
+      --build-threads 2 +test=races +part="$part" +period_ns="$period") > "$log" 2>&1 || status=$?
     ran=0
     grep -q '^test races' "$log" && ran=1
     passed=0
@@ -95,4 +102,4 @@ if [ $failed -ne 0 ]; then
   echo "races check: FAIL"
   exit 1
 fi
-echo "races check: PASS, every part fails without the mends and passes with them"
+echo "races check: PASS at $period ns, every part fails without the mends and passes with them"
