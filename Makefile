@@ -20,6 +20,7 @@ include grade/eco1/sources.mk
 include grade/eco1/eco.mk
 include grade/eco1/masks.mk
 include grade/lp/lp.mk
+include scripts/races.mk
 include scripts/tags.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -52,6 +53,7 @@ ci: tools-present
 	$(MAKE) --no-print-directory grade-ci || failed="$$failed grade-ci"; \
 	$(MAKE) --no-print-directory grade-eco-ci || failed="$$failed grade-eco-ci"; \
 	$(MAKE) --no-print-directory lp-ci || failed="$$failed lp-ci"; \
+	$(MAKE) --no-print-directory races-checks || failed="$$failed races-checks"; \
 	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
 	echo "make ci: every step passed"
 
@@ -61,7 +63,7 @@ ci: tools-present
 # same cores, and the 1.0 GHz grade of release 1.2 is laid out and signed off on the other cores, followed
 # in that lane by the edit of release 1.3 on the grade's layout and its sign-off. In the first lane 1.0,
 # 1.1 and 1.4 are then signed off one after the other. Then the own checks of each release run, with
-# 1.4's gating report, equivalence job, races check and mutant proofs.
+# the races check of every release and 1.4's gating report, equivalence job and mutant proofs.
 # No more than two sign-offs run at once: three side by side ran this machine (47 GB) out of memory.
 # Each sign-off is given as many jobs as it has cores. A failing step does not stop the ones after it,
 # and the last line names every step that failed. The steps note their failures in a file, because the
@@ -91,7 +93,7 @@ signoff:
 	-@$(MAKE) --no-print-directory lp-checks || echo lp-checks >> $(SIGNOFF_FAILED)
 	-@$(MAKE) --no-print-directory lp-gating || echo lp-gating >> $(SIGNOFF_FAILED)
 	-@$(MAKE) --no-print-directory lp-equiv || echo lp-equiv >> $(SIGNOFF_FAILED)
-	-@$(MAKE) --no-print-directory lp-races-check || echo lp-races-check >> $(SIGNOFF_FAILED)
+	-@$(MAKE) --no-print-directory races-checks || echo races-checks >> $(SIGNOFF_FAILED)
 	-@$(MAKE) --no-print-directory lp-mutant-proofs || echo lp-mutant-proofs >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"

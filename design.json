@@ -78,7 +78,8 @@
       "+test=bist",
       "+test=bist +fault_macro=g_itag_ram[2]",
       "+test=stress +seed=3",
-      "+test=stress +seed=11"
+      "+test=stress +seed=11",
+      "+test=races"
     ]
   },
   "spec": "doc/plan.rst",

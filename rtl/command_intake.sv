@@ -1,7 +1,8 @@
 // The command intake registers both IOMMU input ports at once and checks each command for rejection
 // in the next cycle. A command that passes is taken two cycles after its port transfer, and its
-// directory lookup is queued behind any snoop of the same cycle. No command is taken at the port in
-// phase 1, so no take falls in phase 3.
+// directory lookup is queued behind any snoop of the same cycle, marked when that snoop is on the
+// command's function and bucket. No command is taken at the port in phase 1, so no take falls in
+// phase 3.
 module command_intake
   import ia_pkg::*;
 (
@@ -29,6 +30,7 @@ module command_intake
   output logic [9:0]   lookup_bucket,
   output logic [7:0]   lookup_tag,
   output logic         lookup_global,
+  output logic         lookup_snooped,
   output logic         idle
 );
 
@@ -36,7 +38,7 @@ module command_intake
   localparam logic [1:0] KIND_COMMAND = 2'd1;
   localparam logic [1:0] KIND_REJECT = 2'd2;
   localparam int QUEUE_DEPTH = 8;
-  localparam int ENTRY_BITS = 27;
+  localparam int ENTRY_BITS = 28;
 
   // port registers
   logic         command_ready_reg;
@@ -130,12 +132,18 @@ module command_intake
   assign snoop_pasid_valid = snoop_word[SNOOP_PASID_VALID_BIT];
   assign snoop_bucket = snoop_pasid_valid ? (snoop_pasid[9:0] ^ snoop_pasid[19:10]) : 10'd0;
 
-  // lookup queue entries: kind, function, bucket, tag, global
+  // lookup queue entries: snooped, kind, function, bucket, tag, global
+  // A command entry is snooped when the snoop of its port cycle, queued right ahead of it, is on its
+  // function and bucket. That snoop sets the command's presence bit before the command is looked up,
+  // whatever falls between the two lookups, so the directory takes the bit as set.
+  logic                  same_cycle_snoop;
   logic [ENTRY_BITS-1:0] snoop_entry;
   logic [ENTRY_BITS-1:0] command_entry;
 
-  assign snoop_entry = {KIND_SNOOP, snoop_function, snoop_bucket, 8'd0, 1'b0};
-  assign command_entry = {reject ? KIND_REJECT : KIND_COMMAND, check_function, check_bucket, check_tag, check_global};
+  assign same_cycle_snoop = snoop_held & (snoop_function == check_function) & (snoop_bucket == check_bucket);
+  assign snoop_entry = {1'b0, KIND_SNOOP, snoop_function, snoop_bucket, 8'd0, 1'b0};
+  assign command_entry = {same_cycle_snoop, reject ? KIND_REJECT : KIND_COMMAND, check_function, check_bucket,
+                          check_tag, check_global};
 
   logic [ENTRY_BITS-1:0] queue_entry [QUEUE_DEPTH];
   logic [2:0] write_pointer;
@@ -171,7 +179,7 @@ module command_intake
     end
   end
 
-  assign {lookup_kind, lookup_function, lookup_bucket, lookup_tag, lookup_global} = queue_entry[read_pointer];
+  assign {lookup_snooped, lookup_kind, lookup_function, lookup_bucket, lookup_tag, lookup_global} = queue_entry[read_pointer];
 
   // port readiness
   // Room is counted without pops: entries queued, both port registers, a transfer in this cycle and

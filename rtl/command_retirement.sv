@@ -1,7 +1,8 @@
 // Command retirement keeps the outstanding count of every tag and the completion queue to the
 // IOMMU. A count rises at each piece picked and falls at each freed ITag that leaves the retirement
 // FIFO. A split command completes as done when its count returns to zero, while a command marked
-// timed out completes only through its orphan marker. Each completion moves its tag from live to
+// timed out completes only through its orphan marker: as done if every piece was picked and every
+// ITag freed ahead of the marker, else as timed out. Each completion moves its tag from live to
 // queued until the IOMMU takes it.
 module command_retirement
   import ia_pkg::*;
@@ -128,7 +129,9 @@ module command_retirement
   logic [255:0] handed_over_hit;
 
   assign take_hit = take_valid ? (256'd1 << take_tag) : 256'd0;
-  assign split_hit = count_select & {256{pick_valid & pick_last}};
+  // A command's split is done when its last piece is picked. The pick that drops the rest of a
+  // timed-out command is not a piece and leaves it clear.
+  assign split_hit = count_select & {256{pick_valid & pick_last & pick_piece}};
   assign retire_hit = count_select & {256{done | marker}};
   assign mark_hit = mark_set ? (256'd1 << mark_tag) : 256'd0;
   assign verdict_hit = verdict_taken_command ? (256'd1 << verdict_tag) : 256'd0;
@@ -181,7 +184,15 @@ module command_retirement
   logic       pop;
 
   assign verdict_entry = {(verdict_kind == VERDICT_FILTERED) ? STATUS_FILTERED : STATUS_ERROR, verdict_tag};
-  assign retire_entry = {marker ? STATUS_TIMED_OUT : STATUS_DONE, retire_tag};
+  // The frees of a command reach the retirement FIFO in the order they were freed, and its orphan
+  // marker follows every free made before the mark. While the completion queue is full the FIFO is
+  // held, so a command whose last ITag was freed before the mark can still be marked; its split is
+  // then done and its count zero when the marker leaves the FIFO, and the marker completes it as
+  // done.
+  logic marker_done;
+
+  assign marker_done = (selected_count == 6'd0) & split_done[retire_tag];
+  assign retire_entry = {(marker & ~marker_done) ? STATUS_TIMED_OUT : STATUS_DONE, retire_tag};
   assign pushes = {1'b0, verdict_completes} + {1'b0, done | marker};
   assign second_slot = verdict_completes ? write_pointer + 3'd1 : write_pointer;
 

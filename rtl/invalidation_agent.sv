@@ -172,10 +172,9 @@ module invalidation_agent #(
 
   // BIST controller and the bus to the collars
   logic          bist_active;
-  // The active register itself is read only by the mbist mode's case analysis.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The active register keeps every functional chip enable off while BIST runs, so only the group
+  // under test draws current, and holds the mbist mode's case analysis.
   logic          bist_running;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0]   bist_select;
   logic          bist_ce;
   logic          bist_we;
@@ -201,6 +200,9 @@ module invalidation_agent #(
     .ram_check    (bist_check),
     .ram_clear    (bist_clear)
   );
+
+  // chip enables of the 14 macros, for the grid budget's check
+  logic [13:0]      macro_active;
 
   // directory macros
   logic [3:0]       dir_ce;
@@ -239,7 +241,7 @@ module invalidation_agent #(
     sram_directory u_ram (
       .clk          (clk),
       .reset        (core_hard_reset),
-      .ce           (dir_ce[bank]),
+      .ce           (dir_ce[bank] & ~bist_running),
       .we           (dir_we[bank]),
       .addr         (dir_addr[bank]),
       .wdata        (dir_wdata[bank]),
@@ -251,7 +253,8 @@ module invalidation_agent #(
       .bist_pattern (bist_pattern),
       .bist_check   (bist_check),
       .bist_clear   (bist_clear),
-      .fail         (bist_fail[ia_pkg::MACRO_DIRECTORY + bank])
+      .fail         (bist_fail[ia_pkg::MACRO_DIRECTORY + bank]),
+      .active       (macro_active[ia_pkg::MACRO_DIRECTORY + bank])
     );
   end
 
@@ -259,7 +262,7 @@ module invalidation_agent #(
     sram_itag u_ram (
       .clk          (clk),
       .reset        (core_hard_reset),
-      .ce           (itag_ce[macro]),
+      .ce           (itag_ce[macro] & ~bist_running),
       .we           (itag_we[macro]),
       .addr         (itag_addr[macro]),
       .wdata        (itag_wdata[macro]),
@@ -271,7 +274,8 @@ module invalidation_agent #(
       .bist_pattern (bist_pattern),
       .bist_check   (bist_check),
       .bist_clear   (bist_clear),
-      .fail         (bist_fail[ia_pkg::MACRO_ITAG + macro])
+      .fail         (bist_fail[ia_pkg::MACRO_ITAG + macro]),
+      .active       (macro_active[ia_pkg::MACRO_ITAG + macro])
     );
   end
 
@@ -279,7 +283,7 @@ module invalidation_agent #(
     sram_cursor u_ram (
       .clk          (clk),
       .reset        (core_hard_reset),
-      .ce           (cursor_ce[macro]),
+      .ce           (cursor_ce[macro] & ~bist_running),
       .we           (cursor_we[macro]),
       .addr         (cursor_addr[macro]),
       .wdata        (cursor_wdata[macro]),
@@ -291,14 +295,15 @@ module invalidation_agent #(
       .bist_pattern (bist_pattern),
       .bist_check   (bist_check),
       .bist_clear   (bist_clear),
-      .fail         (bist_fail[ia_pkg::MACRO_CURSOR + macro])
+      .fail         (bist_fail[ia_pkg::MACRO_CURSOR + macro]),
+      .active       (macro_active[ia_pkg::MACRO_CURSOR + macro])
     );
   end
 
   sram_command_state u_state_ram (
     .clk          (clk),
     .reset        (core_hard_reset),
-    .ce           (state_ce),
+    .ce           (state_ce & ~bist_running),
     .we           (state_we),
     .addr         (state_addr),
     .wdata        (state_wdata),
@@ -310,13 +315,14 @@ module invalidation_agent #(
     .bist_pattern (bist_pattern),
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
-    .fail         (bist_fail[ia_pkg::MACRO_COMMAND_STATE])
+    .fail         (bist_fail[ia_pkg::MACRO_COMMAND_STATE]),
+    .active       (macro_active[ia_pkg::MACRO_COMMAND_STATE])
   );
 
   sram_payload u_payload_ram (
     .clk          (clk),
     .reset        (core_hard_reset),
-    .ce           (payload_ce),
+    .ce           (payload_ce & ~bist_running),
     .we           (payload_we),
     .addr         (payload_addr),
     .wdata        (payload_wdata),
@@ -328,7 +334,8 @@ module invalidation_agent #(
     .bist_pattern (bist_pattern),
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
-    .fail         (bist_fail[ia_pkg::MACRO_PAYLOAD])
+    .fail         (bist_fail[ia_pkg::MACRO_PAYLOAD]),
+    .active       (macro_active[ia_pkg::MACRO_PAYLOAD])
   );
 
   // ---------------------------------------------------------------------
@@ -348,6 +355,7 @@ module invalidation_agent #(
   logic [9:0]   lookup_bucket;
   logic [7:0]   lookup_tag;
   logic         lookup_global;
+  logic         lookup_snooped;
 
   // verdict on each command
   logic         verdict_valid;
@@ -385,6 +393,7 @@ module invalidation_agent #(
     .lookup_bucket      (lookup_bucket),
     .lookup_tag         (lookup_tag),
     .lookup_global      (lookup_global),
+    .lookup_snooped     (lookup_snooped),
     .idle               (intake_idle)
   );
 
@@ -399,6 +408,7 @@ module invalidation_agent #(
     .lookup_bucket      (lookup_bucket),
     .lookup_tag         (lookup_tag),
     .lookup_global      (lookup_global),
+    .lookup_snooped     (lookup_snooped),
     .clear_valid        (dir_clear_valid),
     .clear_ready        (dir_clear_ready),
     .clear_function     (dir_clear_function),
@@ -747,5 +757,10 @@ module invalidation_agent #(
   assign port_offered = iommu_cmd_valid | iommu_snoop_valid | rp_cpl_valid;
 
   assign agent_idle = intake_idle & directory_idle & splitter_idle & allocator_idle & builder_idle & matcher_idle & retirement_idle;
+
+  // The grid budget: at most four of the 14 macros have their chip enable high in any cycle of a BIST
+  // run, from the cycle its start is decided to its end.
+  macros_active_at_most_four : assert property (@(posedge clk) disable iff (core_hard_reset !== 1'b0)
+    bist_active |-> $countones(macro_active) <= 4);
 
 endmodule

@@ -2,7 +2,8 @@
 // A lookup reads its word when accepted, tests the bit a cycle later, and a snoop that found its
 // bit clear writes the word back in the cycle after that. A lookup whose word has that write
 // pending takes the pending word. Clears and the reset sweep write whole words, and only while no
-// lookup is in flight.
+// lookup is in flight. A command whose own-cycle snoop was on its function and bucket finds its bit
+// set, also when a clear fell between the two lookups.
 module presence_directory
   import ia_pkg::*;
 (
@@ -16,6 +17,7 @@ module presence_directory
   input  logic [9:0]       lookup_bucket,
   input  logic [7:0]       lookup_tag,
   input  logic             lookup_global,
+  input  logic             lookup_snooped,
   input  logic             clear_valid,
   output logic             clear_ready,
   input  logic [5:0]       clear_function,
@@ -61,6 +63,7 @@ module presence_directory
   logic [9:0] compare_bucket;
   logic [7:0] compare_tag;
   logic       compare_global;
+  logic       compare_snooped;
   logic        write_valid;
   logic [1:0]  write_bank;
   logic [7:0]  write_word;
@@ -129,6 +132,7 @@ module presence_directory
       compare_bucket <= lookup_bucket;
       compare_tag <= lookup_tag;
       compare_global <= lookup_global;
+      compare_snooped <= lookup_snooped;
     end
   end
 
@@ -169,7 +173,7 @@ module presence_directory
   always_comb begin
     if (compare_kind == KIND_REJECT) begin
       verdict_new_kind = VERDICT_ERROR;
-    end else if (~compare_global & ~present) begin
+    end else if (~compare_global & ~present & ~compare_snooped) begin
       verdict_new_kind = VERDICT_FILTERED;
     end else begin
       verdict_new_kind = VERDICT_QUEUE;

@@ -144,10 +144,11 @@ module register_file (
   end
 
   // directory clear
+  // A clear written while BIST runs is dropped, since the directory is written anew after BIST.
   always_ff @(posedge clk) begin
     if (reset) begin
       dir_clear_valid <= 1'b0;
-    end else if (write && access_addr == REG_DIR_CLEAR) begin
+    end else if (write && access_addr == REG_DIR_CLEAR && !bist_busy) begin
       dir_clear_valid <= 1'b1;
     end else if (dir_clear_ready) begin
       dir_clear_valid <= 1'b0;

@@ -16,7 +16,9 @@ module sram_cursor (
   input  logic        bist_pattern,
   input  logic        bist_check,
   input  logic        bist_clear,
-  output logic        fail
+  output logic        fail,
+  // the macro's chip enable, counted by the grid budget's check
+  output logic        active
 );
 
   logic        macro_ce;
@@ -57,5 +59,7 @@ module sram_cursor (
     .wd_in   (macro_wdata),
     .rd_out  (rdata)
   );
+
+  assign active = macro_ce;
 
 endmodule

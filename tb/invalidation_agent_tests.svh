@@ -1863,7 +1863,9 @@
   endtask
 
   // Part 2: a snoop and a command taken in the same cycle, swept across the cycle at which a
-  // directory clear of their function reaches the core; the command is never filtered.
+  // directory clear of their function reaches the core; the command is never filtered. The sweep
+  // runs four times, the write starting one more register-port cycle later each time, so that the
+  // write falls in every frame phase that the two clocks allow.
   task automatic pairs_across_a_clear();
     longint start;
     bit [19:0] pasid;
@@ -1876,8 +1878,11 @@
     push_snoop(45, pasid, 1'b1);
     ticks(20);
     paired = 0;
+    for (int sweep = 0; sweep < 4; sweep++)
     for (int offset = 8; offset < 48; offset++) begin
       tag = 8'(8'h40 + offset);
+      repeat (sweep) @(posedge cfg_clk);
+      tick();
       fork
         directory_clear(45);
       join_none
@@ -1894,19 +1899,19 @@
         wait_quiet(2000, "snoop and command of one cycle beside a clear");
         index = find_completion(tag, start);
         if (index < 0)
-          fail($sformatf("pair %0d cycles after reg_req: no completion for tag 0x%02h", offset, tag));
+          fail($sformatf("sweep %0d, pair %0d cycles after reg_req: no completion for tag 0x%02h", sweep, offset, tag));
         else if (completion_log_word[index][9:8] != STATUS_DONE)
-          fail($sformatf("pair %0d cycles after reg_req: the command of a snoop taken in its cycle completed %s",
-                         offset, status_name(completion_log_word[index][9:8])));
+          fail($sformatf("sweep %0d, pair %0d cycles after reg_req: the command of a snoop taken in its cycle completed %s",
+                         sweep, offset, status_name(completion_log_word[index][9:8])));
       end
       wait_quiet(2000, "snoop and command beside a clear");
       while (reg_lock)
         tick();
       ticks(60);
     end
-    $display("[%0d] pairs across a clear: %0d of 40 taken in one cycle", cycle, paired);
-    if (paired < 20)
-      fail($sformatf("pairs across a clear: only %0d of 40 snoop and command pairs taken in one cycle", paired));
+    $display("[%0d] pairs across a clear: %0d of 160 taken in one cycle", cycle, paired);
+    if (paired < 80)
+      fail($sformatf("pairs across a clear: only %0d of 160 snoop and command pairs taken in one cycle", paired));
   endtask
 
   // Part 3: directory clears written throughout a BIST run. The grid budget's assertion counts the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of 1.4's copy: 1.3's, with the races run and the low-power grade's layout settings."""
+"""Design description of 1.4's copy: 1.3's, with the low-power grade's layout settings."""
 import json
 import sys
 
@@ -21,11 +21,6 @@ design["bench"]["plusargs"] = [" ".join(word for word in run.split() if word != 
 if "+test=workload" not in design["bench"]["plusargs"]:
     sys.exit("design_lp: no run +test=workload")
 
-# The run of the three races that 1.4 mends: a last free behind a full completion queue, a snoop and a
-# command of one cycle beside a directory clear, and clears written while BIST runs
-if "+test=races" in design["bench"]["plusargs"]:
-    sys.exit("design_lp: the races run is already listed")
-design["bench"]["plusargs"].append("+test=races")
 if len(design["bench"]["plusargs"]) > 12:
     sys.exit(f"design_lp: more than twelve bench runs: {design['bench']['plusargs']}")
 

@@ -1,9 +1,9 @@
 # Release 1.4: the low-power grade, laid out anew in the grade's slot
 # A copy of rtl/, tb/, model/ and the four-state bench takes the patches of 1.1, of the grade and of 1.3, then
-# 1.4's own: AGENT_ID, the check of the macros active in BIST, the mends of three faults of 1.0 to 1.3, then
-# the clock gates, then the bench and check patches. A second copy stops before the clock gates, and its
-# synthesis is the reference of the equivalence job. The layout is the flow of
-# flow/flow.mk in 1.4's folder, with its settings and its own tree stage.
+# 1.4's own: AGENT_ID, then the clock gates, then the bench and check patches. A second copy stops before
+# the clock gates, and its synthesis is the reference of the equivalence job. A third, also before the
+# clock gates, has the mends of three faults (tests/races/mends.patch) taken out, for the races check. The
+# layout is the flow of flow/flow.mk in 1.4's folder, with its settings and its own tree stage.
 
 ifndef GRADE_ECO_PATCHES
 $(error grade/lp/lp.mk needs grade/eco1/sources.mk included before it)
@@ -14,8 +14,7 @@ LP_SRC := $(LP_BUILD)/src
 LP_REF_SRC := $(LP_BUILD)/ref_src
 LP_UNMENDED_SRC := $(LP_BUILD)/unmended_src
 LP_ID_PATCH := grade/lp/rtl_id.patch
-LP_CHECK_PATCH := grade/lp/rtl_check.patch
-LP_FIX_PATCH := grade/lp/rtl_fix.patch
+LP_MENDS := tests/races/mends.patch
 LP_GATES_PATCH := grade/lp/rtl_gates.patch
 LP_BENCH_PATCHES := grade/lp/tb.patch grade/lp/checks.patch
 LP_PATCHED := $(LP_SRC)/patched.sha256
@@ -51,21 +50,21 @@ LP_SAVED_STAMPS := $(STAMPS)
 STAMPS := $(LP_BUILD)/stamps
 
 # Patched copies and the design description
-$(eval $(call stamp,lp_sources,$(GRADE_ECO_COPIED) $(GRADE_PATCHES) $(GRADE_ECO_PATCHES) $(LP_ID_PATCH) $(LP_CHECK_PATCH) \
-  $(LP_FIX_PATCH) $(LP_GATES_PATCH) \
+$(eval $(call stamp,lp_sources,$(GRADE_ECO_COPIED) $(GRADE_PATCHES) $(GRADE_ECO_PATCHES) $(LP_ID_PATCH) $(LP_MENDS) \
+  $(LP_GATES_PATCH) \
   $(LP_BENCH_PATCHES) eco/design_copy.py grade/design_grade.py grade/eco1/design_model.py grade/lp/design_lp.py design.json \
   $(GRADE_FUNC_SDC),patch))
 $(LP_PATCHED) $(LP_DESIGN) &: $(STAMPS)/lp_sources.sha256
 	rm -rf $(LP_SRC) $(LP_REF_SRC) $(LP_UNMENDED_SRC) && mkdir -p $(LP_SRC)/scripts
 	cp -r rtl tb model $(LP_SRC)/
 	cp scripts/fourstate_tb.sv $(LP_SRC)/scripts/
-	for patch in $(GRADE_PATCHES) $(GRADE_ECO_PATCHES) $(LP_ID_PATCH) $(LP_CHECK_PATCH); do \
+	for patch in $(GRADE_PATCHES) $(GRADE_ECO_PATCHES) $(LP_ID_PATCH); do \
 	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; done
+	cp -r $(LP_SRC) $(LP_REF_SRC)
 	cp -r $(LP_SRC) $(LP_UNMENDED_SRC)
+	patch -R -p1 -F0 -s --no-backup-if-mismatch -d $(LP_UNMENDED_SRC) < $(LP_MENDS)
 	for patch in $(LP_BENCH_PATCHES); do \
 	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(LP_UNMENDED_SRC) < $$patch || exit 1; done
-	patch -p1 -F0 -s --no-backup-if-mismatch -d $(LP_SRC) < $(LP_FIX_PATCH)
-	cp -r $(LP_SRC) $(LP_REF_SRC)
 	for patch in $(LP_GATES_PATCH) $(LP_BENCH_PATCHES); do \
 	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; done
 	python3 eco/design_copy.py design.json $(LP_SRC) $(LP_DESIGN).copy
@@ -74,7 +73,7 @@ $(LP_PATCHED) $(LP_DESIGN) &: $(STAMPS)/lp_sources.sha256
 	python3 grade/lp/design_lp.py $(LP_DESIGN).model $(LP_SETTINGS) $(LP_DESIGN)
 	cd $(LP_SRC) && find rtl tb model scripts -type f | sort | xargs sha256sum > patched.sha256
 
-# Reference synthesis: 1.3's sources with the AGENT_ID part, the check and the mends, without the clock gates
+# Reference synthesis: 1.3's sources with 1.4's AGENT_ID, without the clock gates
 LP_REF_SYNTH_INPUTS := $(LP_PATCHED) $(GRADE_FUNC_SDC) constraints/functional.sdc constraints/common.sdc \
   /opt/signoff/sdc.tcl $(SYNTHESIS_FILES)
 $(eval $(call stamp,lp_ref_synth,$(LP_REF_SYNTH_INPUTS),$(SYNTHESIS_VERSION) flat))
@@ -93,10 +92,10 @@ lp-bench: $(LP_PATCHED)
 
 lp-ref-synth: $(LP_REF_NETLIST)
 
-# The races run in four-state simulation: each of its three parts fails on 1.3's sources with 1.4's AGENT_ID
-# and the check of the macros active in BIST, without the mends, and passes on 1.4's sources
+# The races check of 1.4 (scripts/races.mk): each part of the races run fails on 1.4's sources before the
+# clock gates with the mends taken out, and passes on 1.4's sources
 lp-races-check: $(LP_PATCHED)
-	$(RACES_CHECK) $(LP_BUILD)/races_check $(LP_UNMENDED_SRC) $(LP_SRC)
+	$(RACES_CHECK) $(LP_BUILD)/races_check $(LP_UNMENDED_SRC) $(LP_SRC) $(call races_period,$(GRADE_FUNC_SDC))
 
 # Proofs on 1.4's sources that the control mutants surviving its bench change nothing: the BIST term of
 # the completion valid (as on 1.0) and the directory's clear-active term of lookup_ready; then the
@@ -221,8 +220,9 @@ lp-selftests: lp-handoff
 	$(MAKE) --no-print-directory lp-bench-patch-selftest || failed="$$failed bench-patch"; \
 	if [ -n "$$failed" ]; then echo "self-tests of 1.4 failed:$$failed"; exit 1; fi; echo "self-tests of 1.4 passed"
 
-# What CI runs of 1.4: its lock and design checks, the bench-patch check, the races check, the proofs of its
-# surviving mutants and synthesis with its gating report against the grade's activity
-lp-ci: lp-design lp-bench-patch-check lp-races-check lp-mutant-proofs lp-gating-synth
+# What CI runs of 1.4: its lock and design checks, the bench-patch check, the proofs of its surviving
+# mutants and synthesis with its gating report against the grade's activity (its races check runs with
+# those of the other releases)
+lp-ci: lp-design lp-bench-patch-check lp-mutant-proofs lp-gating-synth
 
 endif
