@@ -72,8 +72,9 @@ set tap_distance 25
 set row_min_width 5.0
 
 # Pins
-# Empty: placed by edge. An abstract's path: copied from it.
-set pin_lef ""
+# Copied from an abstract, release 1.0's here, so that a new layout takes the slot of the old one. An
+# empty path places them by edge.
+set pin_lef views/invalidation_agent.lef
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
