@@ -251,6 +251,8 @@ def read_edits(path):
             edits.append(("net", words[1], None, None, number))
         elif words[0] == "move" and len(words) == 4:
             edits.append(("move", words[1], words[2], words[3], number))
+        elif words[0] == "tap" and len(words) == 5:
+            edits.append(("tap", words[1], words[2], (words[3], words[4]), number))
         else:
             fail(f"{path}:{number}: edit not read: {line.strip()}")
     return edits
@@ -332,6 +334,23 @@ def cut(net, moved, joined, design, cells, held, log):
                 alive.remove(element)
                 removed.append(element)
                 changed = True
+    # A via kept on a held layer whose lower metal touches nothing else keeps the wire it landed on, since
+    # its pad alone is under the metal's minimum area
+    for element in [element for element in alive if element.kind == "via" and not removable(element)]:
+        for layer, box in element.shapes:
+            if layer not in METALS or layer in held:
+                continue
+            pad = [(layer, box)]
+            if any(other is not element and touch(pad, other.shapes) for other in alive) or \
+                    any(touch(pad, shapes) for shapes in remaining):
+                continue
+            landing = [other for other in removed if other.kind == "wire" and touch(pad, other.shapes)
+                       and not any(touch(other.shapes, shapes) for shapes in gone)]
+            if not landing:
+                fail(f"net {net.name}: {element.text} is left with its {layer} pad alone")
+            removed.remove(landing[0])
+            alive.append(landing[0])
+            log.append(f"keep {net.name}: {landing[0].text} under {element.text}")
     for element in alive:
         for shapes, (inst, pin) in zip(gone, moved):
             if touch(element.shapes, shapes):
@@ -359,8 +378,11 @@ def patch(args):
 
     new_nets = []
     moves = []
+    taps = {}
     for kind, first, second, third, number in edits:
-        if kind == "net":
+        if kind == "tap":
+            taps[(first, second)] = [third, number, False]
+        elif kind == "net":
             if first in design.nets:
                 fail(f"edit {number}: net {first} exists")
             net = Net([f"    - {first} + USE SIGNAL ;"])
@@ -424,8 +446,18 @@ def patch(args):
             cy = sum(pin_centre(design, cells, *pin)[1] for pin in members) / len(members)
             tap = min(old_pins, key=lambda pin: abs(pin_centre(design, cells, *pin)[0] - cx)
                       + abs(pin_centre(design, cells, *pin)[1] - cy))
+            # A tap named in the edits stands in for the nearest old pin, whose access the old wiring can shut.
+            if (key, name) in taps:
+                tap = taps[(key, name)][0]
+                if tap not in old_pins:
+                    fail(f"edit {taps[(key, name)][1]}: {tap[0]}/{tap[1]} is not an old pin of {name}")
+                taps[(key, name)][2] = True
             scratch[f"eco_route_{len(scratch)}"] = (name, [tap] + members)
             log.append(f"route {name}: from {tap[0]}/{tap[1]} to " + " ".join(f"{i}/{p}" for i, p in members))
+
+    for (key, name), (_, number, used) in taps.items():
+        if not used:
+            fail(f"edit {number}: no route of {name} to {key}")
 
     write_def(design, args.patched, new_nets)
     write_scratch(design, args.scratch, scratch, held)
@@ -580,6 +612,8 @@ def write_apply(design, path, edits_path, changed):
               "  if {[$object isDoNotTouch]} { $object setDoNotTouch 0; lappend ::guarded $object }",
               "}"]
     for kind, first, second, third, _ in read_edits(edits_path):
+        if kind == "tap":
+            continue
         if kind == "net":
             lines.append(f"odb::dbNet_create $block {tcl_name(first)}")
         else:
