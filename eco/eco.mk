@@ -114,7 +114,7 @@ eco-picture: eco-final
 eco-picture-marked: eco-final
 	python3 flow/picture_marked.py $(ECO_FINAL_DEF) $(ECO_BUILD)/final/routed_marked.png \
 	  --base-cells $(ECO_BUILD)/eco_start_cells.txt \
-	  --mark "ECO cells: cones, repair and hold buffers" '#e8101c' 'eco1_*' 'rebuffer*' 'load_slew*' 'remap*' 'hold*' \
+	  --mark "ECO cells: cones and repair" '#e8101c' 'eco1_*' 'rebuffer*' 'load_slew*' 'remap*' \
 	  --mark "spare cells" '#1060e0' 'spare_g*'
 
 # The 1.1 model against its routed block, as for 1.0

@@ -139,7 +139,7 @@ grade-eco-picture: $(GRADE_ECO_FINAL_ODB)
 	  --macro 'g_dir_ram*' directory --macro 'u_payload_ram*' payload --macro 'u_state_ram*' 'command state' \
 	  --macro 'g_cursor_ram*' cursor --macro 'g_itag_ram*' ITag
 	python3 flow/picture_marked.py $(GRADE_ECO_WORK)/new_wiring.def $(GRADE_ECO_FINAL_DIR)/close_marked.png $(GRADE_ECO_MARKS) \
-	  --window 68 98 108 152 --names
+	  --window 68 94 124 152 --names
 endif
 
 # Self-tests of 1.3's own checks
