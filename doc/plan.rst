@@ -456,10 +456,10 @@ one. The register resets synchronously on the core reset, which is high
 while the register loads its reset value, and for these bits the old D input
 is then zero, so ORing the reset into the old D is exact. Bit 0 of the read
 data register ``access_rdata`` takes a one when AGENT_ID is read. Synthesis
-already built a net that is one exactly when AGENT_ID is read (``_037858_``,
+already built a net that is one exactly when AGENT_ID is read (``_045904_``,
 the AND of the read strobe and the address decode, which bits 24, 27 and 30
 use), so bit 0 takes the OR of that net into its old D. The reset comes from
-``net1705``, a true-polarity copy of the core reset that already runs past
+``_019023_``, a true-polarity copy of the core reset that already runs past
 the TIMEOUT register.
 
 No tool computes a functional patch, so the edit is a list of connections in
@@ -488,38 +488,43 @@ registers (distance from the register's origin to the spare's):
 =================== ====================================== ========================= ===== ========
 register bit        new D                                  spare cells               group distance
 =================== ====================================== ========================= ===== ========
-timeout_ticks[3]    old D OR reset                         OR2                       60    5.5 um
-timeout_ticks[9]    old D XOR reset (old D is 0 in reset)  XOR2                      60    5.3 um
-timeout_ticks[10]   NOT (old D NOR reset)                  NOR2, INVx1               60    4.9 um
-timeout_ticks[4]    old D AND 1 OR reset AND 1             AO22, INVx2 (the one)     60    6.8 um
-timeout_ticks[2]    (old D OR reset) AND 1                 OA21, INVx2 (shared)      60    9.4 um
-timeout_ticks[8]    old D OR reset                         OR2                       72    14.0 um
-access_rdata[0]     old D OR read of AGENT_ID              OR2                       49    4.6 um
+timeout_ticks[3]    old D OR reset                         OR2                       60    11.6 um
+timeout_ticks[10]   NOT (old D NOR reset)                  NOR2, INVx1               60    9.1 um
+timeout_ticks[4]    old D AND 1 OR reset AND 1             AO22, INVx2 (the one)     60    10.8 um
+timeout_ticks[2]    (old D OR reset) AND 1                 OA21, INVx2 (shared)      60    10.7 um
+timeout_ticks[8]    old D OR reset                         OR2                       72    2.1 um
+timeout_ticks[9]    old D XOR reset (old D is 0 in reset)  XOR2                      72    7.3 um
+access_rdata[0]     old D OR read of AGENT_ID              OR2                       48    10.1 um
 =================== ====================================== ========================= ===== ========
 
-Group 60 gives five ORs: its OR2, its XOR2, its NOR2 with INVx1, and its AO22
-and OA21 with their spare inputs held high by INVx2, whose own input stays on
-the tie net. Bit 8 takes the OR2 of group 72, the next group out. Every input
-of a used spare that the function does not need stays on its group's tie net.
-Nine spare cells are used, and no cell is added, removed, resized or moved.
+Group 60 gives four ORs: its OR2, its NOR2 with INVx1, and its AO22 and OA21
+with their spare inputs held high by INVx2, whose own input stays on the tie
+net. Bits 8 and 9 take the OR2 and XOR2 of group 72, next to them. Every
+input of a used spare that the function does not need stays on its group's
+tie net. Nine spare cells are used, and no cell is added, removed, resized or
+moved.
 
-Before the OR for bit 0 was placed, the slack of ``access_rdata[0]`` was
-measured on the grade: +106.1 ps at the slow corner in func, by the router's
-timer on its own extracted parasitics, against +32.6 ps for the block's
-worst path. That leaves room for the OR2 at the register's D, next to the
-register in group 49. After the edit the same timer gives +53.3 ps there.
+The slack of ``access_rdata[0]`` on the grade is +83.9 ps at the slow corner
+in func, by the router's timer on its own extracted parasitics, on a path from
+``rp_cpl_valid`` through the read-data mux. The nearest group, 49, cannot take
+the bit: the B pin of its OR2 has no access left beside its neighbours'
+wiring, and its XOR2 is slow enough (56.7 ps) to leave +3.4 ps. The OR2 of
+group 48 leaves +14.2 ps by the same timer.
 
 The read logic stands west of the column of the payload and command state
 macros (x 82.6 to 99.3 um), where the grade's routing demand is highest, and
 ``access_rdata[0]`` stands just east of it, so the read of AGENT_ID has to
-cross the column once. Its route crosses north of the command state macro
-on M2 and comes down the column's east edge on M3, 86 um in all. Every other
-net of the edit stays within 15 um of the TIMEOUT register, west of the
-column.
+cross the column once. Its route runs 67 um on M2 and M3 from the AND that
+makes it, at the column's west edge (x 81.9 um, y 144.8 um), to group 48 east
+of the column (x 103.7 um, y 102.3 um). Every other net of the edit stays
+west of the column, among the TIMEOUT register's bits, or east of it beside
+``access_rdata[0]``.
 
 The edit touches 21 nets: nine are new, nine gain a pin and three tie nets
-lose theirs. Their new wiring is 220 um (M2 56 um, M3 164 um) with 35 V1 and
-129 V2 vias, and 71 pieces of old wiring were cut. The layers that the route
+lose theirs. Their new wiring is 271 um (M2 133 um, M3 137 um) with 36 V1 and
+146 V2 vias, and 46 pieces of old wiring were cut. On two old D nets that
+ran up to M4 and back, the cut keeps the short M3 wire under the V3 via that
+stays, since the via's M3 pad alone is under the minimum area of M3. The layers that the route
 takes are M2 and M3 with their vias V1 and V2, and every via onto a cell's
 pin also marks M1. The sign-off's frozen check counts a via on its cut and
 both metals, so 1.3's configuration holds every other routing and via layer,
@@ -550,51 +555,14 @@ or not. Over the sustained workload the chip enables are high in 3%
 (directory) to 57% (ITag) of the cycles. Of the 14,812 registers, 8,012 sit
 on the ungated clock at about 1.25 uW each, and 6,799 of those change in
 fewer than one cycle in a hundred. Release 1.4 gates both, with the function
-of 1.3 but for the mends of three faults (below), AGENT_ID 0x49410104 and the
-grade's slot, and is laid out anew.
+of 1.3, AGENT_ID 0x49410104 and the grade's slot, and is laid out anew.
 
-Its sources are 1.3's with four RTL patches of its own, applied in this order.
-The first sets AGENT_ID and nothing else. The second brings out each macro's
-chip enable for the assertion of the grid budget, and the third mends the
-three faults; 1.3 with these three parts is the reference of the equivalence
-job. The fourth adds the clock gates and the ``scan_en`` inputs that they
-need, and nothing else: every register keeps its name, width, reset and
-next-state function. 1.4's bench patch changes the five expected AGENT_ID
-values and nothing else, which ``make lp-bench-patch-check`` holds in CI; the
-races run that shows the faults is in the bench itself and is listed in 1.4's
-description alone.
-
-Mends
-~~~~~
-
-Three inputs that the interface allows gave results that it forbids, in 1.0
-to 1.3 alike. Release 1.4 mends each where it arises; 1.0 to 1.3 keep their
-layouts and the faults.
-
-=============================== ================================================== ==================================================
-fault in 1.0 to 1.3             cause                                              mend in 1.4
-=============================== ================================================== ==================================================
-a command whose last ITag is    the retirement FIFO waits for room in the          a marker completes its command as done when the
-freed while the completion      completion queue, the scan marks the still-live    command's split is done and its count is zero
-queue is full completes as      command, and its marker then completes it          (section Retirement and timeout)
-timed out                       as timed out
-a DIR_CLEAR between a snoop     the snoop and the command of one port cycle are    the command's lookup entry carries a flag when its
-and the command of its cycle    two lookups, and a clear can start between them    own-cycle snoop is on its function and bucket, and
-filters the command                                                                the directory takes its bit as set (section
-                                                                                   Commands and snoops)
-eight macros active during      a collar passes the functional enable whenever     the BIST active register holds every functional
-BIST                            its macro is not selected, and a DIR_CLEAR         chip enable low, and a DIR_CLEAR written while BIST
-                                starts with no regard to BIST                      runs is dropped (BIST description, section Groups)
-=============================== ================================================== ==================================================
-
-The bench's races run (``+test=races``) has one part for each: the last free
-behind thirty filtered completions with the completion port held, marked by
-age and, in a second case, by a disable; a snoop and a command of one cycle
-swept across a DIR_CLEAR, each such command required not to be filtered; and
-DIR_CLEAR written through a whole BIST under the new assertion.
-``make lp-races-check`` runs each part in four-state simulation on 1.3's
-sources with 1.4's AGENT_ID and assertion but without the mends, where each
-must fail with its own message, and on 1.4's sources, where each must pass.
+Its sources are 1.3's with two RTL patches of its own, applied in this order.
+The first sets AGENT_ID and nothing else; 1.3 with it is the reference of the
+equivalence job. The second adds the clock gates and the ``scan_en`` inputs
+that they need, and nothing else: every register keeps its name, width, reset
+and next-state function. 1.4's bench patch changes the five expected AGENT_ID
+values and nothing else, which ``make lp-bench-patch-check`` holds in CI.
 
 Macro gates
 ~~~~~~~~~~~
@@ -677,7 +645,7 @@ Proof
 ~~~~~
 
 ``make lp-equiv`` proves 1.4's synthesized netlist equal to that of 1.3's
-sources with 1.4's AGENT_ID, check and mends, register by register and output by output,
+sources with 1.4's AGENT_ID, register by register and output by output,
 with library clock gates read as enables. The macros are black boxes there,
 and a black box has no register to fold an enable into, so a structural check
 (``scripts/macro_gate_check.py``) first shows each macro's clock coming from
@@ -724,12 +692,11 @@ being written in that cycle waits one cycle. For a snoop and a command on one
 PASID in the same port cycle, the snoop reads in N+2 and the command in N+3, and
 the command's bit test takes the snoop's pending word in N+4.
 
-In release 1.4 the intake marks a command's lookup entry as snooped when the
-snoop of its port cycle, queued right ahead of it, is on the command's function
-and bucket, and the directory takes a snooped command's bit as set. A DIR_CLEAR
-that starts between the two lookups then filters neither: the snoop was taken
-no later than the command, so the command sees it. In 1.0 to 1.3 such a clear
-filters the command.
+The intake marks a command's lookup entry as snooped when the snoop of its
+port cycle, queued right ahead of it, is on the command's function and bucket,
+and the directory takes a snooped command's bit as set. A DIR_CLEAR may start
+between any two lookups, and one that starts between these two would otherwise
+filter the command, although the snoop was taken no later than the command.
 
 A DIR_CLEAR stops new lookups, waits for the compare and write stages to empty,
 and writes zeros to the function's four words in all four banks. After a core
@@ -879,13 +846,12 @@ meet on the function queues. The count table has one read port. In a pick
 cycle it serves the pick, and otherwise it takes one entry from the retirement
 FIFO, so the FIFO drains three entries a frame. A free that brings the count to zero on
 a split, live command that is not timed out queues a done completion. A
-command's split is done when its last piece is picked; in release 1.4 the pick
-that drops the rest of a timed-out command leaves it clear. The FIFO waits
-while the completion queue holds more than six entries, so a command whose last
-ITag is freed can still be marked before that free leaves the FIFO. Its marker
-comes behind every free made before the mark, and in 1.4 it queues a done
-completion when the command's split is done and its count is zero, else the
-timed-out one; in 1.0 to 1.3 every marker queues the timed-out one. A filtered
+command's split is done when its last piece is picked; the pick that drops the
+rest of a timed-out command leaves it clear. The FIFO waits while the
+completion queue holds more than six entries, so a command whose last ITag is
+freed can still be marked before that free leaves the FIFO. Its marker comes
+behind every free made before the mark, and it queues a done completion when
+the command's split is done and its count is zero, else the timed-out one. A filtered
 or error verdict queues its completion directly, and an error changes no tag
 state because the command was never taken.
 
@@ -918,6 +884,42 @@ dropped and the pointer goes back to its tag, so the scan reads a tag every
 frame and loses only the frames in which a mark waits. Every
 tag is visited once a tick, so a command is marked after more than TIMEOUT and
 at most TIMEOUT + 2 ticks.
+
+Marked heads queued behind one another leave their function's queue at least
+one every 320 cycles, when ``iommu_cpl_ready`` and ``rp_desc_ready`` are high,
+however many functions are picking, as long as no command that has left its
+queue is marked and no function is enabled meanwhile. Let one head be granted
+in cycle A, a phase 0, and popped in A+1. The checker's pointer and the phase
+count from the same reset, so function f is visited once every 64 cycles,
+always in phase f mod 4. The check made in the pop cycle is dropped and the
+next head is in the queue from A+2, so it is seen in a visit between A+2 and
+A+65. Its flag is registered in the next cycle and its eligibility a cycle
+later, and a head load of it selected in the visit itself keeps it out of one
+more pick. Whatever the phase of f's visits, the function therefore requests
+in every pick from some R no later than A+68. The round robin starts after f,
+so at most 63 other functions are granted before it, one a frame. A frame
+makes no pick only when the allocator's record queue is full, and with both
+ports ready that happens only behind an operation that takes the row slot of
+an allocation. Under the conditions above the one such operation is the orphan
+operation of the head that left. It waits for room in the retirement FIFO at
+most until the oldest group of frees has been pushed (32 entries, one a
+cycle), so the frames it costs fall within 64 cycles of the pop. They delay
+the next grant only when R comes earlier, and by no more than R comes before
+A+68. The next grant is therefore at most 68 + 63 x 4 = 320 cycles after the
+last. With the other 63 functions requesting in every frame the pointer passes
+each of them once and the gap is at most 256 cycles. Each head's timed-out
+completion comes when its orphan marker leaves the retirement FIFO, so the
+completions keep the pace of the pops, apart from the difference in that wait
+from one marker to the next.
+
+The bound needs descriptors to flow. The allocator's record queue is shared
+by all functions, and a piece of a command that is not marked waits at its
+head until the message builder has room. With ``rp_desc_ready`` low the
+records behind it wait too, the picks stop once the queue and the record
+register are full, and an orphan operation is queued only when its command's
+last record leaves the head. Marked commands with a piece picked after it, and
+marked heads still queued, therefore wait until that command is marked too
+and its piece is discarded, at most TIMEOUT + 2 ticks after its take.
 
 Protocol model checking
 -----------------------
@@ -986,3 +988,24 @@ What the models found, and what their writing settled:
   cancelled. Otherwise the next pick cuts the popped command's range.
 - A timed-out head is popped without a piece even when its function has a free
   ITag, and orphan operations take the allocator's row slot ahead of allocations.
+
+Races run
+---------
+
+Three inputs that the interface allows reach corners that the other runs miss,
+and the bench's races run (``+test=races``, in every release's description) has one
+part for each. Part 1 frees a command's last ITag behind thirty filtered
+completions with ``iommu_cpl_ready`` held low, so that the free waits in the
+retirement FIFO while the command is marked, once by age and once by a disable,
+and requires the done status. Part 2 takes a snoop and a command of one PASID
+in the same cycle, swept cycle by cycle across the arrival of a DIR_CLEAR of
+their function, four times with the write one register-port cycle later each
+time, and requires that no such command is filtered. Part 3 writes DIR_CLEAR
+through a whole BIST under the assertion over the 14 chip enables and then
+requires that the clears had no effect.
+
+``make races-checks`` runs each part alone in four-state simulation, at the
+release's own clock period, on each release's sources with the mends of
+``tests/races/mends.patch`` taken out, where each part must fail with its own
+message (the reference model's expected done, a filtered completion, the
+assertion), and on the release's own sources, where each must pass.
