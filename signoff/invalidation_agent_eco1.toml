@@ -32,13 +32,12 @@ gds = "$build/final/invalidation_agent.gds"
 start = "$start/final/invalidation_agent.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_073677_", "_073678_", "_073679_", "_078089_", "_078102_", "_078129_", "_078150_", "_078158_", "_078159_",
-  "_078160_", "_078161_", "_078162_", "_078163_", "_078164_", "_078165_", "_078166_", "_078167_", "_078168_",
-  "_078169_", "_078170_", "_078171_", "_078172_", "_078535_", "_078546_", "_078553_", "_078677_", "_078721_",
-  "_078722_", "_082910_", "_082911_", "_082912_", "_082913_", "_082914_", "_083035_", "_083045_", "_083087_",
-  "_083246_", "_083545_", "_083549_", "_083955_", "_087960_", "_088282_", "_088409_", "_088530_", "_088559_",
-  "_088560_", "_092882_", "_093315_", "_093316_", "_096125_", "_096248_", "rebuffer2401", "rebuffer2408",
-  "rebuffer2409", "rebuffer4997"
+  "_070914_", "_073450_", "_077347_", "_079292_", "_079304_", "_079305_", "_079316_", "_079319_",
+  "_079326_", "_079335_", "_079339_", "_085381_", "_085382_", "_085385_", "_085387_", "_085388_",
+  "_085390_", "_085392_", "_085393_", "_085394_", "_085397_", "_085398_", "_085400_", "_085402_",
+  "_085405_", "_085407_", "_085408_", "_085410_", "_085411_", "_085413_", "_090665_", "_090666_",
+  "_090667_", "_090668_", "_090669_", "_090670_", "_090671_", "_090673_", "_090674_", "_090726_",
+  "_090727_", "_095163_", "_095164_", "_096592_", "rebuffer2415"
 ]
 reason = "the logic that the patch left without a load is swept: the old gate term of iommu_cmd_ready and the part of the read value's bit 0 that no other register reads (the ECO stage lists them in its build folder as eco_swept.txt)"
 
