@@ -8,9 +8,7 @@ Software sets it up through a register port. Releases 1.0 and 1.1 behave the
 same at every port and register, except that AGENT_ID tells them apart, and
 they differ in one timing arc (section Commands). Releases 1.2, 1.3 and 1.4
 run ``clk`` at 1.0 GHz, and 1.3 and 1.4 also reset TIMEOUT to a larger value
-(section Registers). Release 1.4 meets every rule below; releases 1.0 to 1.3
-break three of them (Integration notes, section Faults open in releases 1.0 to
-1.3).
+(section Registers).
 
 Ports
 -----
@@ -247,16 +245,26 @@ Timeouts
 
 A tick is 1,024 cycles of ``clk``. Every live command is visited once a tick. A
 command is marked timed out when it is older than TIMEOUT ticks, or when its
-function is disabled. Once marked, it is never completed as done. Its pieces
-that were not yet sent are dropped, and its completion, with status timed out,
-is sent once no earlier piece of it can still be counted. ITags that its
+function is disabled. A marked command whose last ITag was freed before the
+mark still completes as done. For any other marked command the pieces that
+were not yet sent are dropped, and its completion, with status timed out, is
+sent once no earlier piece of it can still be counted. ITags that its
 requests still hold stay in use until their completions arrive (they are then
 freed without effect on any command) or until software disables and enables the
 function. A command is marked no earlier than TIMEOUT ticks and no later than
 TIMEOUT + 2 ticks after it was taken. A marked command still queued behind
-others of its function completes when it reaches the head of the queue; the
-marked heads of one function leave one every 64 cycles. The same holds after a
-disable. A command whose status is decided, filtered or done once its last
+others of its function completes after it reaches the head of the queue. A
+marked head is found within 64 cycles after the one before it leaves its
+function's queue, and leaves at its turn in the round robin of picks, so the
+marked heads of one function leave at least one every 320 cycles, however many
+functions are picking. This holds while ``iommu_cpl_ready`` and
+``rp_desc_ready`` are high, no command that has left its queue is marked and no
+function is enabled (Plan, section Retirement and timeout). Each timed-out
+completion follows behind the ITag frees made before it. While a piece of a
+command that is not marked waits for room at the descriptor port, marked
+commands with a piece picked after it, and marked heads still queued, wait
+until that command is marked too. The same holds after a disable. A command
+whose status is decided, filtered or done once its last
 ITag is freed, keeps it however long its completion waits at the port.
 
 Registers
