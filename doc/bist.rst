@@ -16,17 +16,14 @@ Groups
 
 The groups run in the order below. Each holds at most four macros, so that no
 more than four macros draw current at once (the grid budget of the
-specification). In release 1.4 the controller's active register also holds
-every functional chip enable low while BIST runs, so that no access of the
-units (a DIR_CLEAR's writes, an enable's init) reaches a macro outside the
-group under test, and a DIR_CLEAR written then is dropped. An assertion at the
+specification). The controller's active register also holds every functional
+chip enable low while BIST runs, because a collar passes the functional enable
+to its macro whenever the macro is not selected. No access of the units (a
+DIR_CLEAR's writes, an enable's init) then reaches a macro outside the group
+under test, and a DIR_CLEAR written during BIST is dropped. An assertion at the
 top counts the chip enables of all 14 macros, and fails in any cycle, from the
-decision of a start to the end of BIST, in which more than four are high; the
-bench's races run writes DIR_CLEAR through a whole BIST under it. Releases 1.0
-to 1.3 lack both: their collars pass a functional enable to a macro that is not
-selected, so a DIR_CLEAR written during the ITag group's test makes eight
-macros active for four cycles, and their assertion, in the controller, counts
-its select lines only.
+decision of a start to the end of BIST, in which more than four are high. The
+bench's races run writes DIR_CLEAR through a whole BIST under it.
 
 ===== ==================== ====================================== ======= ========== ========
 order group                macros                                 words   fail bits  cycles

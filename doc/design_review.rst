@@ -183,8 +183,9 @@ Second review
        out.
      - serious
      - A piece of a timed-out command is discarded at the queue's head and its
-       ITag freed without waiting for descriptor space, and orphan operations
-       never wait for it.
+       ITag freed without waiting for descriptor space. An orphan operation
+       does not wait for descriptor space itself, but follows the pieces
+       picked ahead of its command's last record.
      - ``test=timeouts``: timeouts while the descriptor port is held low
    * - S5
      - In scan capture one pulse clocks the register-port flops and the core.
@@ -490,10 +491,9 @@ Found after release 1.4
 -----------------------
 
 Three faults were found after release 1.4 was first laid out, each on an input
-that the interface allows, and each shared by releases 1.0 to 1.3. They are
-mended in 1.4's RTL, which was laid out anew (run lp-5); 1.0 to 1.3 keep their
-layouts and the faults (Integration notes, section Faults open in releases 1.0
-to 1.3).
+that the interface allows and each in every release. The mends are in the RTL
+of every release, and every release is laid out with them (runs lp-5 and
+mends-1).
 
 .. list-table::
    :header-rows: 1

@@ -24,14 +24,23 @@ those of 1.1, but every cell, the clock tree and the grid below M9 are its own.
 Release 1.3 is a revision of 1.2 in metal and vias alone: every cell, fill
 cell and clock tree of 1.2 stays as built, and only M1 to M3 and V1 and V2 of
 its layout change (section Masks of release 1.3). Release 1.4 is a low-power
-grade with the function of 1.3 and the mends of three faults that 1.0 to 1.3
-keep (section Faults open in releases 1.0 to 1.3), its register and macro
-clocks gated, laid out anew in the slot of 1.2 (section Release 1.4).
+grade with the function of 1.3, its register and macro clocks gated, laid out
+anew in the slot of 1.2 (section Release 1.4).
+
+Every release has the mends of three faults (Design review, section Found
+after release 1.4), and each is laid out with them in its own slot: 1.0 anew
+with the pins of its abstract, 1.1 as its ECO on that layout, 1.2 anew, 1.3 as
+its edit on that layout, and 1.4 as before. The abstracts are unchanged, so a
+die floorplan made for an earlier layout of a release holds, but its Liberty
+models, GDS, netlist and SPEF are those of the new layout and must replace the
+earlier ones. The tags ``v1.0``, ``v1.1``, ``v1.2``, ``v1.3`` and ``v1.4``
+mark earlier layouts without the mends, and ``v1.4.1`` the layout of 1.4 that
+stands, at an earlier commit.
 
 ============================= =================== ====================== ======================= ============================ ======================
                               release 1.0         release 1.1            release 1.2             release 1.3                  release 1.4
 ============================= =================== ====================== ======================= ============================ ======================
-tag                           ``v1.0``            ``v1.1``               ``v1.2``                ``v1.3``                     ``v1.4.1``
+tag                           ``v1.0.1``          ``v1.1.1``             ``v1.2.1``              ``v1.3.1``                   ``v1.4.2``
 ``clk`` in func and mbist     1.111 ns (900 MHz)  1.111 ns (900 MHz)     1.000 ns (1.0 GHz)      1.000 ns (1.0 GHz)           1.000 ns (1.0 GHz)
 ``AGENT_ID``                  0x49410100          0x49410101             0x49410102              0x49410103                   0x49410104
 TIMEOUT reset value, ticks of 0x4000 (16,384)     0x4000 (16,384)        0x4000 (16,384)         0x471C (18,204)              0x471C (18,204)
@@ -39,7 +48,7 @@ TIMEOUT reset value, ticks of 0x4000 (16,384)     0x4000 (16,384)        0x4000 
 TIMEOUT reset time            18.6 ms             18.6 ms                16.8 ms                 18.6 ms                      18.6 ms
 ``iommu_snoop_valid`` to      one gate within the no path                no path                 no path                      no path
 ``iommu_cmd_ready``           cycle
-spare cells                   none                972 in 81 groups       984 in 82 groups        975 free, 9 in use           984 in 82 groups
+spare cells                   none                972 in 81 groups       960 in 80 groups        951 free, 9 in use           984 in 82 groups
 masks changed                                     metal and base         all, a new layout       M2, M3, V1, V2               all, a new layout
 views                         ``views/``          ``views/release-1.1/`` ``views/release-1.2/``  ``views/release-1.3/``       ``views/release-1.4/``
 hand-off folder               ``build/handoff``   ``build/handoff_eco1`` ``build/handoff_grade`` ``build/handoff_grade_eco1`` ``build/handoff_lp``
@@ -53,17 +62,17 @@ corner (``make io-paths`` on the 1.1 layout), so the IOMMU may make its snoop
 valid depend on command ready without a loop in timing. ``iommu_cmd_ready`` now
 times like every other output, from the clock, and the 20% of the period that
 the two IOMMU budgets leave is no longer needed for it. Its clock-to-output in
-the 1.1 models is 603.5 ps at the slow corner and 320.1 ps at the fast one,
-against 647.5 ps and 339.0 ps in 1.0 (runs views-2 and eco-1). Last,
+the 1.1 models is 640.9 ps at the slow corner and 337.3 ps at the fast one,
+against 647.6 ps and 352.0 ps in 1.0 (run mends-1). Last,
 software reads 0x49410101 from AGENT_ID and can tell the releases apart.
 Behaviour at every port is otherwise the same (Interface, section Commands).
 
 The spares are for a later change in metal and vias alone. Every register
-and gate of 1.1 has a group within 17.7 um (Plan, section Spare cells), and
-the hand-off lists each spare with its master, group and place
-(``invalidation_agent_spares.json``). A fix connects a group's inputs, which
-are tied low through the group's own tie cell, and its outputs, which are
-open.
+and gate of 1.1 has a group within 17.8 um on the layout of run mends-1 (Plan,
+section Spare cells), and the hand-off lists each spare with its master, group
+and place (``invalidation_agent_spares.json``). A fix connects a group's
+inputs, which are tied low through the group's own tie cell, and its outputs,
+which are open.
 
 For the die, 1.2 takes the slot of 1.1. Its abstract has the outline and all
 511 pins of 1.1's on the same layers, in the same places and order, the M9
@@ -80,53 +89,60 @@ reads 0x49410102 from AGENT_ID, and must scale TIMEOUT to the grade's clock:
 the reset value of 0x4000 ticks of 1,024 cycles is 16.8 ms at 1.0 GHz.
 
 The grade's ports, against 1.1's, in their Liberty models (ps, counted from
-the block's clock pin, so the insertion delay is in each figure; run
-grade-signoff-3 for 1.2, eco-1 for 1.1 and release-1.3 for 1.3). At
-1.0 GHz an IOMMU output has 600 ps inside the block after the mean clock arrival, and a root-port output
-500 ps.
+the block's clock pin, so the insertion delay is in each figure; run mends-1
+for all three). At 1.0 GHz an IOMMU output has 600 ps inside the block after
+the mean clock arrival, and a root-port output 500 ps.
 
 =========================== ==================== ============== ============== ==============
 port                        arc                  release 1.1    release 1.2    release 1.3
 =========================== ==================== ============== ============== ==============
-``iommu_cmd_valid``         setup, slow          266.2          187.2          187.3
-``iommu_cpl_ready``         setup, slow          255.6          209.1          209.1
-``rp_desc_ready``           setup, slow          152.9          123.8          123.8
-``rp_cpl_valid``            setup, slow          153.5          126.2          126.3
-``iommu_cmd_ready``         clock to out, slow   604.2          610.1          610.1
-``iommu_cpl_valid``         clock to out, slow   640.0          643.6          643.6
-``iommu_snoop_ready``       clock to out, slow   602.7          620.2          620.2
-``rp_desc_valid``           clock to out, slow   621.2          493.7          493.7
-``rp_cpl_ready``            clock to out, slow   661.4          565.5          565.5
-``iommu_cpl_valid``         min out, fast        223.2          263.1          263.1
-``reg_ack``                 clock to out, slow   267.4          296.0          296.0
+``iommu_cmd_valid``         setup, slow          316.1          184.5          244.1
+``iommu_cpl_ready``         setup, slow          238.4          212.1          212.1
+``rp_desc_ready``           setup, slow          185.1          128.3          128.3
+``rp_cpl_valid``            setup, slow          177.4          169.1          228.7
+``iommu_cmd_ready``         clock to out, slow   640.9          619.9          619.9
+``iommu_cpl_valid``         clock to out, slow   625.9          633.9          633.9
+``iommu_snoop_ready``       clock to out, slow   626.8          641.7          641.7
+``rp_desc_valid``           clock to out, slow   532.0          449.5          449.5
+``rp_cpl_ready``            clock to out, slow   637.0          553.5          553.5
+``iommu_cpl_valid``         min out, fast        226.9          222.2          222.2
+``reg_ack``                 clock to out, slow   264.2          285.3          285.3
 =========================== ==================== ============== ============== ==============
 
 Release 1.3 takes the slot of 1.2 and its abstract unchanged: the hand-off LEF
 of 1.3 is byte for byte that of 1.2 (``make grade-eco-checks`` compares its
-pins and outline). Its Liberty models differ from 1.2's by at most 0.1 ps on
-any port arc of the model comparison, at either corner (run release-1.3), so
-the die's timing to 1.2 holds for 1.3. Its scan chains and its clock trees
-are those of 1.2, and its hand-off SDCs equal 1.2's but for a clock arrival
-in the fast shift-mode file, which moves by 0.02 ps. Software reads 0x49410103 from AGENT_ID, and TIMEOUT
-resets to 0x471C, 18,204 ticks, which is 18.6 ms at 1.0 GHz as 0x4000 was at
-900 MHz. Nine of the grade's spares are in use (listed with their functions in
-the hand-off's ``invalidation_agent_spares.json``), and 975 are left for a
-later change.
+pins and outline). Its Liberty models differ from 1.2's by at most 0.01 ps on
+every port arc but three, at either corner (run mends-1). The setup of
+``iommu_cmd_valid``, ``iommu_snoop_valid`` and ``rp_cpl_valid`` is 59.6 ps
+longer at the slow corner and 22.3 ps longer at the fast one, because these
+inputs reach bit 0 of the registered read value, which the edit takes through
+a spare OR2. The die's timing to 1.2 therefore holds for 1.3 except at those
+three inputs, which must be timed with 1.3's models. Its scan chains and its
+clock trees are those of 1.2. Its hand-off SDCs equal 1.2's but for the clock
+arrival at the slow corner, where another register is the one nearest the
+mean. The early and late arrivals written in move by 0.9 ps in func and mbist
+and by 1.4 ps in shift, in opposite directions, so their midpoint stays within
+0.01 ps of 1.2's. Software reads 0x49410103 from AGENT_ID, and TIMEOUT resets
+to 0x471C, 18,204 ticks, which is 18.6 ms at 1.0 GHz as 0x4000 was at 900 MHz.
+Nine of the grade's spares are in use (listed with their functions in the
+hand-off's ``invalidation_agent_spares.json``), and 951 are left for a later
+change.
 
 The masks of 1.3 that differ from 1.2's, from the comparison of the two GDS
-files layer by layer (``invalidation_agent_masks.txt`` in the hand-off):
+files of run mends-1 layer by layer (``invalidation_agent_masks.txt`` in the
+hand-off):
 
 ===== ======= ==================================================
 layer GDS     change
 ===== ======= ==================================================
-M2    20/0    1.11 um2 of XOR: new wires, and old ones cut
-V1    21/0    0.013 um2: vias onto the pins of the edit
-V2    25/0    0.047 um2
-M3    30/0    3.04 um2
+M2    20/0    2.46 um2 of XOR: new wires, and old ones cut
+V1    21/0    0.017 um2: vias onto the pins of the edit
+V2    25/0    0.051 um2
+M3    30/0    2.53 um2
 ===== ======= ==================================================
 
 Every other layer is the same in both files, M1 among them (the new V1 vias
-sit inside the cells' M1 pins), as are the base layers and the 534,312 fill
+sit inside the cells' M1 pins), as are the base layers and the 534,844 fill
 cells. There is no metal fill.
 
 Release 1.4
@@ -136,23 +152,21 @@ For the die, 1.4 takes the slot of 1.2. Its abstract has the outline, the 511
 pins and the M9 straps of 1.2's (``make lp-checks`` compares them), but every
 cell, the clock tree and the grid below M9 are its own, so the die must take
 1.4's views and SDCs. Software reads 0x49410104 from AGENT_ID, and TIMEOUT
-resets to 0x471C as in 1.3. Every port behaves as in 1.3, cycle for cycle,
-except in the three cases that 1.4 mends (section Faults open in releases 1.0
-to 1.3).
+resets to 0x471C as in 1.3. Every port behaves as in 1.3, cycle for cycle.
 
 What changes is power. The sustained workload at 1.0 GHz, TT, with the
-layout's parasitics (runs release-1.3 for 1.2 and 1.3, lp-5 for 1.4):
+layout's parasitics (run mends-1 for 1.2 and 1.3, lp-5 for 1.4):
 
 =============================== =========== =========== ===========
 figure                          release 1.2 release 1.3 release 1.4
 =============================== =========== =========== ===========
-power (mW)                      73.6        73.6        35.8
+power (mW)                      73.5        73.5        35.8
 macros (mW)                     54.4        54.4        27.3
 flip-flops (mW)                 10.2        10.2        2.2
-clock network (mW)              6.4         6.4         3.9
+clock network (mW)              6.3         6.3         3.9
 logic (mW)                      2.5         2.5         2.5
-clock insertion, SS / TT / FF   223 / 166   223 / 166   232 / 171
-(ps)                            / 135       / 135       / 138
+clock insertion, SS / TT / FF   215 / 160   215 / 160   232 / 171
+(ps)                            / 129       / 129       / 138
 static drop, worst rail (%)     2.23        2.23        0.87
 =============================== =========== =========== ===========
 
@@ -165,57 +179,31 @@ power budget should take 1.4's macro figure as an upper bound of the saving.
 The analysis powers per macro of the requirements stay added in full.
 
 The ports in 1.4's Liberty models, beside 1.2's and 1.3's (ps, from the
-block's clock pin; run lp-5):
+block's clock pin; run mends-1 for 1.2 and 1.3, lp-5 for 1.4):
 
 =========================== ==================== ============== ============== ==============
 port                        arc                  release 1.2    release 1.3    release 1.4
 =========================== ==================== ============== ============== ==============
-``iommu_cmd_valid``         setup, slow          187.2          187.3          164.8
-``iommu_cpl_ready``         setup, slow          209.1          209.1          169.1
-``rp_desc_ready``           setup, slow          123.8          123.8          96.1
-``rp_cpl_valid``            setup, slow          126.2          126.3          113.4
-``iommu_cmd_ready``         clock to out, slow   610.1          610.1          631.3
-``iommu_cpl_valid``         clock to out, slow   643.6          643.6          651.6
-``iommu_snoop_ready``       clock to out, slow   620.2          620.2          625.7
-``rp_desc_valid``           clock to out, slow   493.7          493.7          524.9
-``rp_cpl_ready``            clock to out, slow   565.5          565.5          549.1
-``iommu_cpl_valid``         min out, fast        263.1          263.1          221.7
-``reg_ack``                 clock to out, slow   296.0          296.0          309.9
+``iommu_cmd_valid``         setup, slow          184.5          244.1          164.8
+``iommu_cpl_ready``         setup, slow          212.1          212.1          169.1
+``rp_desc_ready``           setup, slow          128.3          128.3          96.1
+``rp_cpl_valid``            setup, slow          169.1          228.7          113.4
+``iommu_cmd_ready``         clock to out, slow   619.9          619.9          631.3
+``iommu_cpl_valid``         clock to out, slow   633.9          633.9          651.6
+``iommu_snoop_ready``       clock to out, slow   641.7          641.7          625.7
+``rp_desc_valid``           clock to out, slow   449.5          449.5          524.9
+``rp_cpl_ready``            clock to out, slow   553.5          553.5          549.1
+``iommu_cpl_valid``         min out, fast        222.2          222.2          221.7
+``reg_ack``                 clock to out, slow   285.3          285.3          309.9
 =========================== ==================== ============== ============== ==============
 
 The arcs are those of 1.4's own layout and tree. Against 1.2 the largest moves
-are the minimum clock-to-output of ``iommu_cpl_valid`` at the fast corner and
-the setup of ``iommu_cpl_ready`` (41 and 40 ps less) and the clock-to-output of
-``rp_desc_valid`` (31 ps more), so the die checks hold at the IOMMU with 1.4's
-models, and every port budget check of the sign-off passes (run lp-5). The models agree with the flat timing of the routed block
-within 0.5 ps over the 24 ports and arcs compared at each corner (``make
-lp-handoff-compare``).
-
-Faults open in releases 1.0 to 1.3
-----------------------------------
-
-Three inputs that the Interface specification allows give results that it
-forbids in releases 1.0, 1.1, 1.2 and 1.3. Their layouts are kept, so the
-faults stay open in them; release 1.4 mends all three (Plan, section Mends).
-
-- A command whose last ITag is freed while the agent's completion queue is
-  full (Interface, Requests that meet, Timeout beside a late completion)
-  completes as timed out: the IOMMU is told that a finished invalidation
-  failed. It needs the command's timeout mark to fall while the queue is full,
-  so long stalls of ``iommu_cpl_ready`` make it possible.
-- A snoop and a command taken in the same cycle as a DIR_CLEAR of their
-  function reaches the core (Interface, Requests that meet, Snoop and command
-  on one PASID): the command is filtered, and no Invalidate Request is sent
-  although the snoop came no later than the command. Software that writes no
-  DIR_CLEAR for a function while its ATS traffic runs stays clear of it.
-- A DIR_CLEAR written while BIST runs (specification, MBIST: at most four
-  macros active at once) makes up to eight macros draw current at once for
-  four cycles, against the grid budget of four. Software that writes no
-  DIR_CLEAR while STATUS bit 2 is 1 stays clear of it.
-
-The bench's races run (``+test=races``) shows each case. It runs in 1.4's
-bench only; on 1.3's sources with 1.4's assertion of the macros active in BIST
-each of its three parts fails (``make lp-races-check``).
+are the clock-to-output of ``rp_desc_valid`` (75 ps more) and the setup of
+``rp_cpl_valid`` and ``iommu_cpl_ready`` (56 and 43 ps less). The minimum
+clock-to-output of ``iommu_cpl_valid`` at the fast corner is 0.5 ps less, and
+every port budget check of the sign-off passes (run lp-5). The models agree
+with the flat timing of the routed block within 0.5 ps over the 24 ports and
+arcs compared at each corner (``make lp-handoff-compare``).
 
 Outline and orientation
 -----------------------
@@ -265,9 +253,10 @@ register port          77     north  M5, M7       handshake and address 77.3 to 
 ====================== ====== ====== ============ ================================================
 
 The valid and ready pins of each IOMMU and root-port port sit near the middle
-of the edge (56.8 to 79.2 um). Pin positions follow the placement and can move
-between layouts. The abstract LEF of the hand-off is the reference for the
-die's router.
+of the edge (56.8 to 79.2 um). Every layout of a release copies its pins from
+the release's abstract, and each later release from the one whose slot it
+takes, so the pins stay where they are. The abstract LEF of the hand-off is
+the reference for the die's router.
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for its grid, so no
 wire of the die may cross the block. The only openings are the monitor site and
@@ -449,35 +438,30 @@ with the die's map.
 Figures
 -------
 
-Each figure names the run that made it. Run release-1.0 is the whole sign-off
-of release 1.0 (commit 0e53d32, layout route-6) in its release form, with the
-project's own checks after it. Run eco-1 is the sign-off of the ECO of
-release 1.1 on that layout, with the own checks of 1.1. Run grade-signoff-3 is
-the sign-off of the grade's layout, with the own checks of 1.2 on it. Run
-release-1.2 (commit eae3805, tag ``v1.2``) rebuilt and signed off all three
-releases again in release form from a clean checkout, with final layouts
-byte-identical to those of the runs named here, and its record checks
-compared every recorded figure of the three and passed.
+Each figure names the run that made it. Run mends-1 is the sign-off of the
+new layouts with ``--record``, and the table gives its figures for releases
+1.0, 1.1 and 1.2, with the project's own checks of each release on the same
+layout.
 
 ================================================= ============================ ============================ ==============================
-figure                                            release 1.0 (release-1.0)    release 1.1 (eco-1)          release 1.2 (grade-signoff-3)
+figure                                            release 1.0 (mends-1)        release 1.1 (mends-1)        release 1.2 (mends-1)
 ================================================= ============================ ============================ ==============================
-setup slack, worst of modes and corners           +90.1 ps                     +92.0 ps                     +44.6 ps
-hold slack, worst of modes and corners            +8.9 ps                      +8.8 ps                      +10.2 ps
-``clk`` mean arrival, slow corner                 222.7 ps                     222.8 ps                     221.0 ps (1)
-``clk`` mean arrival, fast corner                 129.2 ps                     129.3 ps                     133.2 ps (1)
-``clk`` late arrival at port registers, slow      227.7 to 249.0 ps            227.9 to 249.2 ps            228.2 to 253.5 ps
-``clk`` late arrival at port registers, fast      126.2 to 147.4 ps            126.3 to 147.4 ps            134.4 to 155.5 ps
-``cfg_clk`` mean arrival, slow corner             86.5 ps                      86.5 ps                      not measured
-``cfg_clk`` mean arrival, fast corner             49.7 ps                      49.7 ps                      not measured
-``cfg_clk`` late arrival at port registers, slow  94.1 to 96.5 ps              94.1 to 96.5 ps              96.5 to 99.2 ps
-``cfg_clk`` late arrival at port registers, fast  52.9 to 55.5 ps              52.9 to 55.5 ps              55.0 to 57.9 ps
-``clk`` skew at 497 port registers                21.2 ps slow, 21.2 ps fast   21.3 ps slow, 21.2 ps fast   25.3 ps slow, 21.1 ps fast
-``cfg_clk`` skew at 69 port registers             2.5 ps slow, 2.6 ps fast     2.5 ps slow, 2.6 ps fast     2.7 ps slow, 3.0 ps fast
-clock pin slew at typical                         26.2 ps (limit 60 ps)        26.2 ps                      32.5 ps
-static drop, VDD (estimate)                       2.76%                        2.76%                        1.76%
-static drop, VSS (estimate)                       2.59%                        2.59%                        2.23%
-power, sustained workload (estimate)              66.3 mW, 49.1 mW in macros   66.3 mW, 49.1 mW in macros   73.6 mW, 54.4 mW in macros
+setup slack, worst of modes and corners           +39.5 ps                     +33.8 ps                     +44.1 ps
+hold slack, worst of modes and corners            +10.0 ps                     +9.8 ps                      +9.7 ps
+``clk`` mean arrival, slow corner                 215.7 ps                     215.7 ps                     214.0 ps (1)
+``clk`` mean arrival, fast corner                 127.0 ps                     127.0 ps                     128.4 ps (1)
+``clk`` late arrival at port registers, slow      227.2 to 242.2 ps            227.3 to 242.4 ps            224.0 to 237.3 ps
+``clk`` late arrival at port registers, fast      131.5 to 144.7 ps            131.7 to 144.8 ps            130.9 to 145.9 ps
+``cfg_clk`` mean arrival, slow corner             84.1 ps                      84.1 ps                      not measured
+``cfg_clk`` mean arrival, fast corner             49.4 ps                      49.4 ps                      not measured
+``cfg_clk`` late arrival at port registers, slow  91.9 to 93.9 ps              91.9 to 93.9 ps              96.5 to 98.5 ps
+``cfg_clk`` late arrival at port registers, fast  52.9 to 54.9 ps              52.9 to 54.9 ps              54.3 to 56.1 ps
+``clk`` skew at 497 port registers                15.1 ps slow, 13.1 ps fast   15.1 ps slow, 13.1 ps fast   13.4 ps slow, 15.0 ps fast
+``cfg_clk`` skew at 69 port registers             2.0 ps slow, 2.0 ps fast     2.0 ps slow, 2.0 ps fast     2.0 ps slow, 1.8 ps fast
+clock pin slew at typical                         27.5 ps (limit 60 ps)        27.5 ps                      26.4 ps
+static drop, VDD (estimate)                       2.74%                        2.74%                        1.76%
+static drop, VSS (estimate)                       2.60%                        2.60%                        2.23%
+power, sustained workload (estimate)              66.2 mW, 49.1 mW in macros   66.3 mW, 49.1 mW in macros   73.5 mW, 54.4 mW in macros
 DRC rules broken beyond a stock block's           none, in 89 of 442 windows   none, in 89 of 442 windows   none, in 89 of 442 windows
 cells in the monitor square                       none (floorplan check)       not checked again; the ECO   none (floorplan check)
                                                                                keeps 1.0's blockages
@@ -536,18 +520,18 @@ the block does. They model the func mode only. The
 mbist and shift modes and the register port's crossings are not in them, and
 the die times those from the netlist and SPEF with the mode's SDC.
 ``make handoff-compare`` times a few ports of each interface in the model and
-in the routed block at both corners, and prints both side by side (run
-views-2), and ``make eco-handoff-compare`` does the same for 1.1 (run eco-1)
-and ``make grade-handoff-compare`` for 1.2, whose models agree with its block
-within 0.6 ps at both corners over 24 ports and
-arcs (run grade-signoff-3).
+in the routed block at both corners, and prints both side by side.
+``make eco-handoff-compare`` does the same for 1.1 and
+``make grade-handoff-compare`` for 1.2. On the layouts of run mends-1 the
+models agree with their block within 0.9 ps at the slow corner and 0.5 ps at
+the fast one over 25 ports and arcs in 1.0, within 1.0 and 0.5 ps over 24 in
+1.1, and within 0.7 and 0.6 ps over 24 in 1.2.
 
-The block's own hold slack at the fast corner is +8.9 ps in 1.0 and +8.8 ps in 1.1
-(figures above). A die
-that times the block flat, with its own tree at the block's clock pins, can
-read hold inside the block a few ps lower, so the die should time hold flat
-with the netlist and SPEF once its clock tree is built, and not from the
-Liberty views alone.
+The block's own hold slack at the fast corner is +10.0 ps in 1.0 and +9.8 ps
+in 1.1 (run mends-1, figures above). A die that times the block flat, with its
+own tree at the block's clock pins, can read hold inside the block a few ps
+lower, so the die should time hold flat with the netlist and SPEF once its
+clock tree is built, and not from the Liberty views alone.
 
 Estimates
 ---------
