@@ -515,8 +515,8 @@ The read logic stands west of the column of the payload and command state
 macros (x 82.6 to 99.3 um), where the grade's routing demand is highest, and
 ``access_rdata[0]`` stands just east of it, so the read of AGENT_ID has to
 cross the column once. Its route runs 67 um on M2 and M3 from the AND that
-makes it, at the column's west edge (x 81.9 um, y 144.8 um), to group 48 east
-of the column (x 103.7 um, y 102.3 um). Every other net of the edit stays
+makes it (x 81.9 um, y 144.8 um), down the west edge of the command state
+macro and under it, to group 48 east of the column (x 103.7 um, y 102.3 um). Every other net of the edit stays
 west of the column, among the TIMEOUT register's bits, or east of it beside
 ``access_rdata[0]``.
 

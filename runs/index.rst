@@ -39,6 +39,10 @@ release-1.4     a6d0110   SIGNOFF PASS, release +37.6      0       +9.0   0     
 crossings-1     3b16cb2   --only crossings      n/a        n/a     n/a    n/a      n/a   n/a
 lp-5            3b16cb2   SIGNOFF PASS (1.4)    +56.5      0       +10.3  0        0     21,984 sign-off
 release-1.4.1   f48c677   SIGNOFF PASS, release +56.5      0       +10.3  0        0     21,984 sign-off
+mends-1         b4e3b21   SIGNOFF PASS (1.0)    +39.5      0       +10.0  0        0     21,556 sign-off
+mends-1         becc5fd   SIGNOFF PASS (1.1)    +33.8      0       +9.8   0        0     21,707 sign-off
+mends-1         b4e3b21   SIGNOFF PASS (1.2)    +44.1      0       +9.7   0        0     21,725 sign-off
+mends-1         b85a1c6   SIGNOFF PASS (1.3)    +28.4      0       +9.7   0        0     21,725 sign-off
 =============== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -72,6 +76,11 @@ commit was made, and signed off twice on the same DEF, the second time with
 ``--record``. Release 1.3 is the whole sign-off of the four configurations at
 commit afad0fa, tagged ``v1.3``, in their release form; its row gives the
 figures of 1.3.
+
+Mends-1 is releases 1.0 to 1.3 laid out again with the mends of three faults
+in ``rtl/``, each signed off with ``--record`` on its own configuration; its
+rows give the figures of each release, with the commit whose sources each was
+built from.
 
 The bench, mutant and model runs are in the records below.
 
@@ -125,3 +134,4 @@ frozen netlist is derived in the plan's section on size.
    crossings-1
    lp-5
    release-1.4.1
+   mends-1
