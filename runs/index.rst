@@ -43,6 +43,7 @@ mends-1         b4e3b21   SIGNOFF PASS (1.0)    +39.5      0       +10.0  0     
 mends-1         becc5fd   SIGNOFF PASS (1.1)    +33.8      0       +9.8   0        0     21,707 sign-off
 mends-1         b4e3b21   SIGNOFF PASS (1.2)    +44.1      0       +9.7   0        0     21,725 sign-off
 mends-1         b85a1c6   SIGNOFF PASS (1.3)    +28.4      0       +9.7   0        0     21,725 sign-off
+release-mends-1 028db16   SIGNOFF PASS, release +28.4      0       +9.7   0        0     21,556 sign-off
 =============== ========= ===================== ========== ======= ====== ======== ===== =================
 
 From route-1 on, timing is sign-off's on the extracted layout, the worst of
@@ -80,7 +81,10 @@ figures of 1.3.
 Mends-1 is releases 1.0 to 1.3 laid out again with the mends of three faults
 in ``rtl/``, each signed off with ``--record`` on its own configuration; its
 rows give the figures of each release, with the commit whose sources each was
-built from.
+built from. Release-mends-1 is the whole sign-off of the five configurations
+at commit 028db16 in their release form, with every final DEF byte-identical
+to those of mends-1 and lp-5; its row gives the worst setup and hold of the
+five and the area of 1.0.
 
 The bench, mutant and model runs are in the records below.
 
@@ -135,3 +139,4 @@ frozen netlist is derived in the plan's section on size.
    lp-5
    release-1.4.1
    mends-1
+   release-mends-1
